@@ -1,0 +1,282 @@
+Unit interfaces
+===============
+
+This note fixes the signals between the units of ``windlass``, as wired in
+``rtl/windlass.sv``, with the field layouts of ``rtl/windlass_pkg.sv``. All
+units except ``control_regs`` run on ``clk``. Every unit takes ``rst_n``, the
+synchronized core reset, as a synchronous active-low reset. A "pulse" is high
+for one cycle. Every output named here is driven from a flop unless the table
+says it is combinational.
+
+Common rules
+------------
+
+- A word address is the host byte address without its three low bits
+  (41 bits). Bank is word address bits [4:2], line index bits [12:5], line tag
+  bits [40:13], word within the line bits [1:0]. A line address is the host
+  address bits [43:5] (39 bits), which is the word address without its two
+  low bits.
+- Every hazard in a bank is keyed by line index.
+- Every macro enable (``ce``) is driven by a flop, or by at most two gates
+  after flops, because it is also the enable of that macro's clock gate.
+  No macro enable is high in a cycle without a read or write.
+- ``drop`` is high while a power loss is being handled. While it is high,
+  every bank, response arbiter and the memory port discard what they hold
+  (queues, pipelines, miss buffers, push buffers, dirty maps, held
+  responses, staged writes) and accept nothing new from the request spine.
+
+request_intake
+--------------
+
+One per west port. A two-entry skid buffer behind the port register.
+
+============== ===== ===============================================
+signal         dir   meaning
+============== ===== ===============================================
+open           in    the west port may accept transfers
+west_valid     in    port valid
+west_data      in    port data, layout ``REQ_*_LSB`` in the package
+west_ready     out   flop; high only when ``open`` and two entries
+                     are free after this cycle's take
+head_valid     out   oldest accepted request is valid and well formed
+head           out   ``request_t`` of that request
+head_take      in    sequencer takes the head this cycle
+err_valid      out   oldest accepted request is malformed
+err_rsp        out   ``response_t`` for it: status ``STATUS_BAD_REQUEST``,
+                     value 0, its tag, seq 0
+err_ready      in    response arbiter takes the error response
+idle           out   no accepted request held
+============== ===== ===============================================
+
+A request is malformed when its opcode is 3 or address bits [2:0] are not
+zero. A malformed request is answered on its own east port and is never
+sequenced or logged. Requests leave the intake in acceptance order, the
+malformed ones included (a malformed head blocks until answered).
+
+sequencer
+---------
+
+Stamps the sequence number and the open epoch, writes the log, and sends
+each atomic on the request spine. Within one cycle west port 0 is taken
+before west port 1.
+
+================== ===== ===========================================
+signal             dir   meaning
+================== ===== ===========================================
+head_valid, head   in    intake heads
+head_take          out   combinational take of each head
+replay_valid       in    replay unit offers a logged atomic
+replay_atomic      in    ``atomic_t`` with seq, replay = 1, respond
+replay_ready       out   combinational take of the replay atomic
+block_banks        in    power loss: requests already accepted are still
+                         stamped and logged, but nothing goes to a bank
+open_epoch         in    epoch to stamp
+close_req          in    level; close the open epoch
+close_ack          out   pulse; the close marker for ``open_epoch`` went
+                         out on the spine this cycle, behind every atomic
+                         stamped with it
+close_boundary     out   with close_ack: seq of the first atomic of the
+                         next epoch
+epoch_has_atomic   out   the open epoch holds at least one atomic
+log_free           in    free log entries
+log_append_valid   out   flop; entry written this cycle, at most two
+log_append_entry   out   ``log_entry_t``
+bank_dequeue       in    credit return, one pulse per entry that left a
+                         bank queue
+drop               in    reset credits to ``QUEUE_DEPTH`` and drop what
+                         the spine holds
+spine_valid        out   flop; up to two atomics, slot 0 older
+spine_atomic       out   ``atomic_t``
+spine_close_valid  out   flop; close marker, to every bank
+spine_close_epoch  out   epoch that closed
+next_seq           out   next sequence number to stamp
+idle               out   nothing held
+================== ===== ===========================================
+
+A west request is taken only if the log has room for it (keep two entries
+spare) and its bank has a credit. Replayed atomics are not logged again and
+keep their sequence number. Replay has priority over the west heads. The
+close marker is sent in the cycle after the last atomic stamped with the
+closing epoch, never in the same slot as an atomic, and the next atomic is
+stamped with the new open epoch.
+
+log_unit
+--------
+
+Four ``sram_256x128``. Way ``seq[0]``, index ``seq[8:1]``; each way is two
+macros wide, each macro word 120 data bits and 8 SEC-DED check bits.
+
+==================== ===== =========================================
+signal               dir   meaning
+==================== ===== =========================================
+append_valid/entry   in    up to two appends a cycle, consecutive seqs
+retire_valid/seq     in    every entry with seq below ``retire_seq``
+                           (modulo 2^16) is retired
+answered_valid/seq   in    an east response for that seq left
+read_valid/seq       in    replay read request, one at a time
+read_done            out   pulse; the read's result is valid
+read_entry           out   corrected entry
+read_answered        out   the entry's answered bit
+read_uncorrectable   out   double error in the entry
+free                 out   free entries, 512 - (head - tail)
+tail, head           out   oldest live seq, next seq to be appended
+corrected            out   pulse per corrected single error
+uncorrectable        out   pulse per double error
+bist, bist_fail      in/out BIST bus and one fail flag per macro
+==================== ===== =========================================
+
+The answered bits are 512 flops, cleared by the append of their entry.
+
+bank
+----
+
+One direct-mapped slice of 256 lines of 32 bytes with ``sram_256x256``
+(data), ``sram_256x32`` (check bits) and ``sram_256x34`` (tag, layout
+``TAG_*`` in the package). See the specification for the pipeline.
+
+=============== ===== ==============================================
+signal          dir   meaning
+=============== ===== ==============================================
+req_valid[1:0]  in    spine slots addressed to this bank (slot 0 older)
+req_atomic[2]   in    both spine slots
+close_valid     in    close marker of ``close_epoch``
+open_epoch      in    the open epoch (for victims' full epoch number)
+dequeue         out   pulse per entry leaving the queue
+rsp_valid       out   response for the east port ``rsp_port``
+rsp             out   ``response_t``
+rsp_ready       in    that port's arbiter takes it
+fill_req_*      out   fill request of a line for a miss slot
+fill_req_ready  in    memory port takes it
+fill_valid      in    fill data for this bank, slot ``fill_slot``
+push_*          out   a line for the write channel, with its epoch
+push_ready      in    memory port takes it
+flushed_epoch   out   last closed epoch whose flush is complete here
+drop            in    power loss
+sweep_start     in    pulse; write every tag invalid (256 cycles)
+sweep_done      out   level; the last sweep has finished
+busy            out   the bank holds any work
+corrected       out   pulse per corrected single error
+uncorrectable   out   pulse per double error
+bist, bist_fail in/out BIST bus, fail flags {tag, check, data}
+=============== ===== ==============================================
+
+A response with ``respond`` low is not sent. A replayed atomic's response
+has status ``STATUS_REPLAYED``.
+
+A bank reports epoch E flushed (``flushed_epoch`` = E) only after it has
+received E's close marker and E's dirty map is empty and its queue,
+pipeline, miss buffer and push buffer hold nothing of E. A fill request for
+a line is held while a write of the same line waits in the push buffer.
+
+response_arbiter
+----------------
+
+One per east port. Round robin over the banks, with the intake's error
+response as one more requester. Registered output.
+
+================ ===== =============================================
+signal           dir   meaning
+================ ===== =============================================
+bank_valid       in    bank b offers a response for this port
+bank_rsp         in    all banks' responses
+bank_ready       out   combinational take
+err_valid/rsp    in    intake's error response
+err_ready        out   combinational take
+rsp_valid/data   out   east port, ``pack_response`` layout
+rsp_ready        in    east port ready
+answered_valid   out   pulse when a response for a logged atomic leaves
+answered_seq     out   its seq
+drop             in    discard the held response
+================ ===== =============================================
+
+memory_port
+-----------
+
+Arbitrates fill requests and pushed lines onto the east memory port and
+spreads fill data to the banks. The fill id is {bank, slot}.
+
+================ ===== =============================================
+signal           dir   meaning
+================ ===== =============================================
+fill_req_*       in/out one request per bank, round robin
+mem_rd_*         out   fill request channel (valid is a flop)
+mem_fill_*       in    fill data, no ready
+fill_valid[b]    out   flop; data for bank b
+fill_slot/data   out   flop; shared by all banks
+push_*           in/out one line per bank, round robin
+mem_wr_*         out   write channel; valid is a flop, held until ready
+barrier_req      in    level; send a persist barrier for barrier_epoch
+barrier_sent     out   pulse; the barrier was accepted
+discard_req      in    pulse; send a discard
+discard_done     out   level; the discard was accepted. Low from reset
+                       and from ``drop`` until then
+durable_*        out   registered copy of the durability acknowledge
+write_idle       out   no write staged
+================ ===== =============================================
+
+No fill request and no write or barrier goes out while ``discard_done`` is
+low, and fill data that arrives while it is low is ignored. A fill request
+for a line is held while a write of that line is staged on the write
+channel. A barrier goes out only after every write staged before it.
+
+epoch_controller
+----------------
+
+================== ===== ===========================================
+signal             dir   meaning
+================== ===== ===========================================
+epoch_interval     in    close period in core cycles
+close_cmd          in    pulse; close now if the open epoch holds work
+replay_close       in    pulse; close the replay epoch
+replay_close_ack   out   pulse; that close marker went out
+pl_active          in    power loss being handled: no close
+discard_done       in    from the memory port
+epoch_has_atomic   in    from the sequencer
+close_req          out   level until close_ack
+close_ack/boundary in    from the sequencer
+open_epoch         out   epoch being stamped
+bank_flushed_epoch in    from every bank
+barrier_req/epoch  out   to the memory port
+barrier_sent       in    pulse
+durable_valid      in    durability acknowledge
+durable_in_epoch   in    its epoch
+retire_valid/seq   out   retire the log up to that epoch's boundary
+durable_epoch      out   last durable epoch
+all_durable        out   no closed epoch waits and the open one is empty
+================== ===== ===========================================
+
+A close waits until the previous closed epoch is flushed in every bank. At
+most four closed epochs wait for their acknowledge. Acknowledges arriving
+while ``pl_active`` is high are still taken and still retire the log. Once
+``discard_done`` rises after a power loss, any barrier that has not been
+acknowledged is forgotten.
+
+replay_unit
+-----------
+
+Sequences core reset and power loss. After reset: sweep every tag invalid,
+send a discard, open the west ports. On ``pl_fail_sync``: close the west
+ports, raise ``pl_active`` and ``drop``, let the intakes and sequencer drain
+into the log, sweep the tags, wait for ``pl_fail_sync`` to fall, send a
+discard, read every live log entry from ``log_tail`` to ``log_head`` in
+sequence order and offer it to the sequencer (respond = not answered), then
+pulse ``replay_close``, wait for the ack and open the west ports. A second
+power loss at any point restarts the sequence. The west ports also stay
+closed while ``bist_busy``.
+
+mbist
+-----
+
+March C- on all 28 macro wrappers at once over the ``bist_t`` bus:
+up(w0), up(r0 w1), up(r1 w0), down(r0 w1), down(r1 w0), up(r0). Each
+wrapper drives its own address, data and enables from the bus while
+``bist.enable`` is high, compares its read data with ``bist.pattern`` in
+the cycle after a read with ``bist.check`` high, and keeps a sticky fail
+flag cleared by ``bist.clear``. A start is refused unless ``engine_idle``.
+``pass`` is valid with ``done``.
+
+control_regs
+------------
+
+AHB-Lite slave on ``hclk``. Configuration crosses to ``clk``, and status
+back, through request and acknowledge handshakes with held data.
