@@ -120,6 +120,9 @@ read_answered        out   the entry's answered bit
 read_uncorrectable   out   double error in the entry
 free                 out   free entries, 512 - (head - tail)
 tail, head           out   oldest live seq, next seq to be appended
+ecc_inject           in    ``arm_log`` pulse: the next append flips bit 0
+                           (and bit 1 if ``double_bit``) of the stored
+                           codeword of its first macro word
 corrected            out   pulse per corrected single error
 uncorrectable        out   pulse per double error
 bist, bist_fail      in/out BIST bus and one fail flag per macro
@@ -155,12 +158,18 @@ drop            in    power loss
 sweep_start     in    pulse; write every tag invalid (256 cycles)
 sweep_done      out   level; the last sweep has finished
 busy            out   the bank holds any work
+ecc_inject      in    ``arm_bank`` pulse: the next write of a line
+                      flips bit 0 (and bit 1 if ``double_bit``) of word
+                      0 as stored, in the check bits if ``on_check``
 corrected       out   pulse per corrected single error
 uncorrectable   out   pulse per double error
 bist, bist_fail in/out BIST bus, fail flags {tag, check, data}
 =============== ===== ==============================================
 
-A response with ``respond`` low is not sent. A replayed atomic's response
+A response with ``respond`` low is not sent. An atomic whose word has an
+uncorrectable error writes nothing and is answered with status
+``STATUS_DATA_ERROR`` and the value as read. The replay unit skips a log
+entry with an uncorrectable error, which the log reports as ``uncorrectable``. A replayed atomic's response
 has status ``STATUS_REPLAYED``.
 
 A bank reports epoch E flushed (``flushed_epoch`` = E) only after it has

@@ -211,6 +211,7 @@ module windlass
   logic        bist_done;
   logic        bist_pass;
   bist_t       bist;
+  ecc_inject_t ecc_inject;
   logic [3*NB+3:0] macro_fail;
 
   // WEST INTAKE
@@ -301,6 +302,7 @@ module windlass
     .free               (log_free),
     .tail               (log_tail),
     .head               (log_head),
+    .ecc_inject         (ecc_inject),
     .corrected          (log_corrected),
     .uncorrectable      (log_uncorrectable),
     .bist               (bist),
@@ -346,6 +348,7 @@ module windlass
       .sweep_start    (sweep_start),
       .sweep_done     (sweep_done[b]),
       .busy           (bank_busy[b]),
+      .ecc_inject     (ecc_inject),
       .corrected      (bank_corrected[b]),
       .uncorrectable  (bank_uncorrectable[b]),
       .bist           (bist),
@@ -528,6 +531,7 @@ module windlass
     .core_rst_n        (core_rst_n),
     .epoch_interval    (epoch_interval),
     .close_cmd         (close_cmd),
+    .ecc_inject        (ecc_inject),
     .bist_start        (bist_start),
     .open_epoch        (open_epoch),
     .durable_epoch     (durable_epoch),

@@ -27,7 +27,7 @@ package windlass_pkg;
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_BAD_REQUEST = 2'd1;
   localparam logic [1:0] STATUS_REPLAYED = 2'd2;
-  localparam logic [1:0] STATUS_LOG_ERROR = 2'd3;
+  localparam logic [1:0] STATUS_DATA_ERROR = 2'd3;
 
   // WRITE CHANNEL COMMANDS
   localparam logic [1:0] CMD_WRITE = 2'd0;
@@ -71,6 +71,14 @@ package windlass_pkg;
     logic check;
     logic clear;
   } bist_t;
+
+  // ECC ERROR INJECTION, ARMED OVER THE CONTROL PORT
+  typedef struct packed {
+    logic arm_bank;
+    logic arm_log;
+    logic double_bit;
+    logic on_check;
+  } ecc_inject_t;
 
   // ATOMIC AS CARRIED FROM THE SEQUENCER TO A BANK
   typedef struct packed {
