@@ -20,10 +20,13 @@ Common rules
 - Every macro enable (``ce``) is driven by a flop, or by at most two gates
   after flops, because it is also the enable of that macro's clock gate.
   No macro enable is high in a cycle without a read or write.
-- ``drop`` is high while a power loss is being handled. While it is high,
-  every bank, response arbiter and the memory port discard what they hold
-  (queues, pipelines, miss buffers, push buffers, dirty maps, held
+- ``pl_active`` is high from the detection of a power loss until the west
+  ports open again after replay. ``drop`` rises with it and falls when the
+  tag sweep has finished, before the discard is requested. While ``drop`` is
+  high, every bank, response arbiter and the memory port discard what they
+  hold (queues, pipelines, miss buffers, push buffers, dirty maps, held
   responses, staged writes) and accept nothing new from the request spine.
+  The tag sweep runs while ``drop`` is high.
 
 request_intake
 --------------
