@@ -1,0 +1,190 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it.
+They worked concrete cases through it by reading, recomputed its budgets, and
+reported only faults they could show. No flow or simulation was run for the
+review. R1 to R13 are its findings. S1 to S6 are cases found in a second
+reading of the plan. The specification and the interface specification carry
+all the fixes below.
+
+A finding is serious when it loses or corrupts data, hangs the engine, or
+misses a target, and minor otherwise. Bench runs are named by their
+``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An atomic stamped with epoch E just before E closes writes its line
+       after the dirty maps have swapped, so E's barrier goes out without the
+       line while the atomic's log entry retires with E.
+     - serious
+     - Each atomic sets the map of its own epoch. A bank reports E flushed
+       only when E's map is empty and its queue, pipeline, miss buffer and push
+       buffer hold nothing of E.
+     - ``make model``, ``+test=epochs`` (closes forced while misses are
+       parked, then a power loss and replay)
+   * - R2
+     - An atomic on line B reads index 5 before the write of line A at that
+       index lands, misses with a stale clean victim, and its fill overwrites
+       A's update.
+     - serious
+     - All bank hazards are keyed by line index. The last-written line and tag
+       go to the next read of the same index, and an atomic whose index
+       matches a pending miss joins the miss buffer behind it.
+     - ``make model`` (pipeline), ``+test=hazards``
+   * - R3
+     - At quarter load a bank with its coarse clock gate closed misses the
+       close and reports the epoch flushed with dirty lines still in its map.
+     - serious
+     - Dirty maps, flush command and epoch bookkeeping sit outside the coarse
+       gate, and a pending flush command opens it.
+     - ``+test=quarter`` (durable image checked at each acknowledge)
+   * - R4
+     - A power loss during a flush leaves a partial dirty map that blocks the
+       replay's close, and a barrier pending at the power loss is still
+       acknowledged afterwards.
+     - serious
+     - ``pl_fail`` clears both maps and drops flush, push and miss buffers.
+       Nothing goes out until the discard, and memory gives no acknowledge for
+       a barrier pending at its power-loss instant (refined by S4).
+     - ``make model``, ``+test=powerloss`` (power loss during a flush,
+       between barrier and acknowledge, during the tag sweep and during
+       replay)
+   * - R5
+     - After a core reset the epoch numbers restart, and the barrier of a new
+       epoch 7 makes a stale write of the old epoch 7 durable over newer data.
+     - serious
+     - The engine sends a discard, which drops every accepted write without a
+       barrier, before it sends anything else after a core reset or a power
+       loss.
+     - ``make model``, ``+test=resets`` (core reset during a flush, then
+       traffic on the same lines)
+   * - R6
+     - ``rst_n`` falls just before a clock edge, and the west ready flop,
+       still high, completes a transfer while the intake register resets.
+     - serious
+     - The synchronized reset forces west ready and the valids the block
+       drives low after their flops, with a written timing exception on that
+       path.
+     - ``+test=resets`` (each reset in each cycle of a transfer, with an
+       assertion that no handshake completes in reset)
+   * - R7
+     - With macro clocks 40 to 60 ps late, the macros' input hold needs 3 to
+       5 buffers on each of 3,368 inputs, 10,000 to 17,000 buffers in all.
+     - serious
+     - Macro clocks arrive 30 to 50 ps before the bank flops, so about 20 ps
+       of data delay remains, paid by issue and write back.
+     - hold repair count of the flow, clock arrival report at the first
+       clock tree
+   * - R8
+     - 97,000 synthesized cells plus kept registers and hold buffers give
+       108,000 to 115,000 placed cells, and four banks reach only about 1,790
+       atomics per 1000 cycles.
+     - serious
+     - Keep eight banks, correct the size from trial synthesis, narrow stored
+       fields past 105,000 synthesized cells, and harden the bank as a
+       partition if sign-off still does not fit.
+     - trial synthesis record in runs/
+   * - R9
+     - At each close about 61 of the 64 working-set lines need a copy on write
+       through one write channel. Atomics stall at apply, the count gives
+       1,931 per 1000 cycles, and the log peaks at 499 of 512 entries.
+     - serious
+     - A two-line push buffer in each bank, and flush reads ahead of atomics
+       in every other read slot while the closed map is not empty. The count
+       then gives about 1,970 with a log peak of 456.
+     - ``+test=workload`` (throughput figure, with stall cycles and log peak
+       printed beside it)
+   * - R10
+     - Sign-off charges each macro its Liberty clock energy, 2.96 mW with the
+       clock running, so 28 macros draw 83 mW and static drop reaches about
+       2.8% with one feed point per bump.
+     - serious
+     - Gate each macro clock with its enable, and feed each bump over the M9
+       straps under its pad (about 1.3% at 1.6 W/mm2, estimate).
+     - sign-off power and ir, IR maps
+   * - R11
+     - Flush and copy on write only read, so the tag stays dirty with a 3-bit
+       epoch that later aliases, and an eviction writes a durable line again
+       under a stale epoch.
+     - minor
+     - A flush read is followed by a tag write that marks the line clean.
+     - ``make model`` (pipeline), ``+test=epochs``
+   * - R12
+     - The kit's macro models OR each write into the old word, so a fetch-add
+       of 1 on 1 stores 3, and the tag sweep and March C- fail in simulation.
+     - minor
+     - All simulations use the project's own models of the same ports.
+     - ``+test=bist``, ``+test=workload``
+   * - R13
+     - About 21,500 flops at 0.36 um2 do not fit in 12,000 um2 of cells, and
+       only M6 runs east-west over the macros.
+     - minor
+     - Plan on about 15,000 um2 (344 x 230 um at 62%) until trial synthesis,
+       and route east-west buses over the macros on M6.
+     - trial synthesis record in runs/
+   * - S1
+     - A victim write of line L waits in a push buffer or in the write
+       channel's output register when a fill of L is requested, and the fill
+       returns the old data.
+     - serious
+     - A bank holds the fill while its push buffer holds a write of L, and the
+       memory port holds it while its staged write is of L. Memory returns
+       every write accepted before the fill request.
+     - ``make model``, ``+test=hazards`` (two tags on one index evicting each
+       other), ``+test=backpressure`` (write channel held off)
+   * - S2
+     - A flush read of line L takes the forwarded line just written by an
+       atomic of the newer epoch, so the closed epoch's write carries a newer
+       update and the clean-tag write erases the newer dirty bit.
+     - serious
+     - Forward to a flush read only from an atomic of the closed epoch,
+       otherwise push the line as it stood before the newer write, and
+       suppress the clean-tag write when a newer atomic has written the line.
+     - ``make model`` (pipeline), ``+test=epochs``
+   * - S3
+     - A bank that holds no atomic of the closing epoch reports it flushed
+       while the epoch's last atomic for that bank is still on the request
+       spine.
+     - serious
+     - The close travels as a marker on the spine behind the epoch's last
+       atomic, and a bank reports only after it has received the marker.
+     - ``make model`` (pipeline), ``+test=epochs``
+   * - S4
+     - Memory acknowledges epoch E just before its power-loss instant, the
+       engine ignores the late acknowledge, and replay applies E's atomics a
+       second time over a durable E.
+     - serious
+     - Acknowledges that arrive while a power loss is handled are taken and
+       retire their entries before replay. Memory drops writes and barriers
+       from its power-loss instant until it accepts the discard, and a
+       barrier acknowledged before that instant is durable.
+     - ``make model``, ``+test=powerloss`` (acknowledges in the cycles around
+       ``pl_fail``)
+   * - S5
+     - A fill requested before a core reset or power loss is answered after
+       a new miss has reused its id, and the bank installs the wrong line.
+     - serious
+     - Memory accepts a discard only after answering or cancelling all
+       earlier fills and barriers. The engine sends nothing and ignores fill
+       data until its discard is accepted.
+     - ``make model``, ``+test=resets`` and ``+test=powerloss`` with fill
+       latencies above 256 cycles
+   * - S6
+     - A request accepted just before a power loss is neither logged nor
+       answered, and a logged atomic that was not answered is replayed
+       without a response, so its requester waits forever.
+     - serious
+     - Each accepted west request completes its log append. An entry stores
+       port and tag, and an answered bit is kept per entry. Replay answers
+       unanswered entries with status REPLAYED.
+     - ``make model``, ``+test=powerloss`` (one response per accepted
+       request)

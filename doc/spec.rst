@@ -1,0 +1,730 @@
+Windlass-AUE specification
+==========================
+
+Windlass-AUE applies remote one-sided atomics for a persistent-memory
+SmartNIC. Two west ports take fetch-add, swap and compare-swap requests on
+64-bit words from the receive transport. The engine numbers each request,
+appends it to an ordered log and applies it in one of eight write-back banks.
+The old value goes back on the east response port that pairs with the
+request's west port. Dirty lines reach host memory in durability epochs over
+the east memory port, and after a power loss the log lets the engine rebuild
+the updates that host memory had not yet made durable.
+
+The block is one flat level, ``windlass``, in ASAP7. Ports, word layouts,
+protocols and the figures that verification needs are given in the interface
+specification. Register addresses and fields are given in the
+`register map <registers.rst>`_.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 18 18
+
+   * - Unit
+     - Function
+     - Storage
+     - Cells (estimate)
+   * - ``request_intake`` (2)
+     - West port register, two-entry skid buffer, field checks
+     - 2 x 3 x 256 b flops
+     - 2 x 1,200
+   * - ``sequencer``
+     - Sequence and epoch stamp, bank steering, log-space stall, close marker
+     -
+     - 2,000
+   * - ``log_unit``
+     - SEC-DED encode, two appends a cycle, replay reads, retire pointer,
+       answered bits
+     - 4 x 256x128, 512 flops
+     - 3,500
+   * - ``bank`` (8)
+     - Queue, read, correct, apply, write back, miss buffer, flush engine,
+       push buffer
+     - 256x256, 256x32, 256x34
+     - 8 x 9,500
+   * - ``response_arbiter`` (2)
+     - Collects old values from all banks for one east port
+     -
+     - 2 x 900
+   * - ``memory_port``
+     - Fill requests and fill data, write channel, barrier, discard,
+       durability acknowledge
+     -
+     - 2,500
+   * - ``epoch_controller``
+     - Epoch timer and close, flush progress, barrier, retire on acknowledge
+     -
+     - 1,200
+   * - ``replay_unit``
+     - Reset and power-loss sequence, tag sweep, log replay
+     -
+     - 800
+   * - ``mbist``
+     - March C- on all 28 macros, started and read over AHB
+     -
+     - 4,500
+   * - ``control_regs``
+     - AHB-Lite slave, registers, clock-domain crossings
+     -
+     - 1,800
+
+The units add up to about 97,000 synthesized cells. Kept registers and hold
+buffers bring the placed count to between 108,000 and 115,000 (estimate),
+above the 85,000 placed cells of the statement of work. Sign-off fits up to
+about 110,000 synthesized cells in one level.
+
+The bank count ``NUM_BANKS`` (4 or 8) is the sizing parameter. We plan on 8,
+which gives the 28 macros and the throughput, because four banks offer two
+read slots a cycle for two atomics and reach only about 1,790 atomics per
+1000 cycles. Trial synthesis sets the real cell count and the outline. Past
+about 105,000 synthesized cells we first narrow the stored fields, and if that
+is not enough the bank becomes a hardened partition.
+
+Macros, clock gates and synchronizers are used only through the wrappers
+``sram_256x128``, ``sram_256x256``, ``sram_256x32``, ``sram_256x34``,
+``clock_gate``, ``sync_bit`` and ``reset_sync``. Each macro wrapper holds the
+macro, its clock gate and its BIST multiplexer.
+
+Request path
+------------
+
+An atomic moves through registered stages from the west edge to the east
+edge. The table assumes a hit with no contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Cycle
+     - Stage
+     - Place
+   * - 0
+     - West transfer into the port register
+     - west strip
+   * - 1
+     - Sequence and epoch stamp, bank decode, log entry encode
+     - west strip
+   * - 2
+     - Log write in both ways, request spine to the bank queue
+     - west strip, spine
+   * - 3
+     - Bank issue, macro read
+     - bank
+   * - 4
+     - SEC-DED correction, tag compare
+     - bank
+   * - 5
+     - Apply, old value to the response queue
+     - bank
+   * - 6
+     - Write back, response spine
+     - bank, spine
+   * - 7
+     - East port arbitration into the output register
+     - east strip
+   * - 8
+     - Response valid at the east edge
+     - east edge
+
+The path takes 8 cycles. Against the bound in the interface specification
+(section Latency and throughput) that leaves one spare spine stage and one
+cycle of read-slot alignment. A response never leaves before its log entry is
+written.
+
+The sequencer takes requests in the order they were accepted, west0 before
+west1 within a cycle, and stamps each with the next sequence number and the
+open epoch. Each intake head ages while it waits, so the order survives a
+stall. A request is taken only when its bank has a queue credit and the log
+has room. The log keeps a reserve of free entries at least as large as what
+the two intakes can hold, and the sequencer uses that reserve only while a
+power loss is handled. An accepted request therefore always finds a log
+entry, even when a power loss arrives with the log full.
+
+A log entry holds opcode, word address, operand, compare value, sequence
+number, epoch, west port and request tag. That is 240 bits, stored as two
+120-bit halves with 8 check bits each. One answered flop per entry is set when
+the entry's east response leaves and cleared by the entry's append. An entry
+stays live until its epoch is acknowledged.
+
+Bank pipeline
+-------------
+
+Each bank is a direct-mapped slice of 256 lines of 32 bytes. Its data,
+check-bit and tag macros are read together and written together. The address
+bits that select bank, line index and tag are given in the interface
+specification (section Address mapping). All hazards in a bank are keyed by
+line index, because a direct-mapped bank replaces whatever line holds the
+index.
+
+- Issue takes the oldest entry of a four-entry queue. A bank reads only in
+  even cycles and writes only in odd cycles, so an atomic holds the single
+  macro port for two cycles, with its read in cycle c and its write in c+3.
+- Correct captures the macro outputs in the cycle after the read and in no
+  other cycle, because a macro's output is undefined after a cycle without
+  enable. It corrects all four 64-bit words and compares the tag.
+- Apply computes the new word. Its result register feeds its own operand
+  multiplexer, which is the bypass loop for the next atomic on the same word.
+  The last-written line and its tag are forwarded to the next read of the same
+  index, because that read (c+2) comes before the write (c+3) and the write
+  covers the whole line.
+- Write re-encodes the four words and writes data, check bits and tag. A
+  word read with an uncorrectable error goes back with its stored check bits,
+  so the error stays visible, and an atomic on that word is not applied.
+
+A miss parks the atomic in a four-entry miss buffer and requests a fill.
+Later atomics whose index matches a pending miss join the buffer behind it,
+in order and whatever their tag. Hits to other indexes go ahead. A dirty
+victim goes to the push buffer with its epoch before the fill data is
+written. A full miss buffer stalls the queue.
+
+The push buffer holds two lines with their address and epoch, so that a flush
+read, a victim or a copy on write does not wait for the write channel at
+apply. A bank holds a fill request while its push buffer holds a write of the
+same line, and the memory port holds a fill request while its staged write
+(the write channel output register) is of the same line, until the write
+channel has accepted that write. With the host memory contract this makes a
+fill return all writes of its line that the engine produced before it.
+
+Epochs and durability
+---------------------
+
+The epoch controller closes the open epoch when ``EPOCH_INTERVAL`` core
+cycles have passed and the epoch holds at least one atomic, or at once on the
+close command. Both come from AHB registers. Only one epoch is flushed at a
+time, so a close waits until the previous closed epoch is flushed in all
+banks.
+
+The close travels to the banks as a marker on the request spine, in the cycle
+after the epoch's last atomic and not in the same slot as an atomic. Each
+atomic belongs to the epoch stamped on it, so a close splits the sequence at
+one number, the epoch's boundary.
+
+Each bank keeps two 256-bit dirty maps in flops, selected by the parity of the
+epoch number. An atomic sets the map of its own epoch, even when it writes
+after that epoch has closed. The tag keeps the dirty bit and the low 3 bits of
+the epoch of the last write. Three bits are enough because a dirty line
+belongs either to the open epoch or to the one being flushed, and the bank
+rebuilds the full number from the open epoch.
+
+- The dirty maps, the flush command and the epoch bookkeeping sit outside the
+  bank's coarse clock gate. A pending flush command opens the gate, so an idle
+  bank still flushes.
+- The flush engine walks the closed epoch's map. While the map is not empty,
+  flush reads take every other read slot ahead of atomics. A flush read
+  pushes the line only if the line is dirty in the closed epoch, and a tag
+  write in the next write slot then marks the line clean.
+- A flush read takes the forwarded last-written line only if the atomic that
+  wrote it belongs to the closed epoch. Otherwise the flush pushes the line as
+  it stood before the newer epoch's write, and the clean-tag write is
+  suppressed because the line stays dirty in the newer epoch.
+- An atomic of the newer epoch that finds its line dirty in the closed epoch
+  first pushes the old line for the closed epoch and then applies (copy on
+  write), unless a flush read of that index is already in flight. This check
+  against the bank's in-flight flushes is the second one-cycle loop.
+
+The last write of each line for an epoch carries that epoch's final value,
+and no write tagged with an epoch carries an update of a newer epoch.
+
+A bank reports epoch E flushed once it has received E's close marker, E's map
+is empty, and its queue, pipeline, miss buffer and push buffer hold nothing of
+E. When all banks have reported and the write channel has taken all of E's
+lines, the epoch controller sends a persist barrier for E. E's durability
+acknowledge retires the log entries below E's boundary. Epochs become durable
+in order. The interface specification (section Durability) gives the
+numbering and the number of closed epochs that may wait for an acknowledge.
+
+Power loss and replay
+---------------------
+
+``pl_fail`` is the card's power-loss warning. The engine keeps its clock, its
+control state and the log, and treats the bank contents as lost. The replay
+unit runs the steps below, and a second power loss at any step starts them
+again.
+
+#. The west ports close, and ``pl_active`` and ``drop`` rise. Requests
+   already accepted are still stamped and logged, but none goes to a bank.
+#. While ``drop`` is high, the banks, the response arbiters and the memory
+   port discard their queues, pipelines, miss buffers, push buffers, dirty
+   maps, held responses and staged writes. The banks write all tags invalid,
+   one index a cycle in all banks together, and ``drop`` falls when the sweep
+   is done.
+#. Durability acknowledges are still taken and still retire the log, because
+   memory acknowledged them before its power-loss instant.
+#. Once ``pl_fail`` has fallen, the memory port sends a discard. Until memory
+   accepts it, nothing else goes out on the memory port and fill data is
+   ignored. A closed epoch whose barrier has not been acknowledged by then is
+   forgotten.
+#. The replay unit reads the live log entries in sequence order and offers
+   each to the sequencer with its original sequence number. The sequencer
+   does not log them again. An entry whose answered bit is clear is answered
+   with status REPLAYED, and an answered entry is applied without a response.
+   An entry with an uncorrectable error is skipped.
+#. The replayed atomics are stamped with the epoch that was open at the power
+   loss. The replay unit closes that epoch and reopens the west ports once its
+   close marker has gone out.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 20 50
+
+   * - Macro
+     - Count
+     - Use
+     - Organization
+   * - ``fakeram_256x128``
+     - 4
+     - ordered log
+     - two ways (even and odd sequence numbers), each two macros wide and 256
+       entries deep
+   * - ``fakeram7_256x256``
+     - 8
+     - bank data
+     - one 32-byte line per word
+   * - ``fakeram7_256x32``
+     - 8
+     - bank check bits
+     - 8 check bits for each 64-bit word
+   * - ``fakeram7_256x34``
+     - 8
+     - bank tags
+     - valid, dirty, epoch (3 bits), line tag (28 bits), one spare bit
+
+- A macro's enable is asserted only in a cycle that reads or writes it. The
+  enable also gates the macro's clock in its wrapper, and it comes from a flop
+  through at most two gates.
+- The BIST runs March C- on all 28 macros at once through the wrappers'
+  multiplexers, and reports pass or fail for each macro. It ends with all
+  words zero, so all tags read invalid afterwards. A start is refused while
+  the engine is not idle or any epoch is not yet durable, and the west ports
+  stay closed while it runs.
+- The kit's macro models OR each write into the old word. All simulations of
+  the project use the project's own models of the same ports, which store the
+  word as written.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 30 46
+
+   * - Clock
+     - Port
+     - Frequency
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1.1 GHz (909 ps)
+     - everything but the AHB slave
+   * - ``hclk``
+     - ``hclk``
+     - 400 MHz, asynchronous to ``clk``
+     - AHB-Lite slave and its registers
+
+- The ``clk`` tree starts at its pin in the middle of the south edge. The
+  clock gate of each macro takes its clock from a level above the leaf buffers
+  of the bank flops, so the macro clock pins arrive 30 to 50 ps before the bank
+  flops. Macro input hold is then covered by clock-to-output, and the read path
+  gains that time.
+- The ``hclk`` tree is local to the AHB slave in the north-west corner.
+- Configuration crosses from ``hclk`` to ``clk``, and status back, through
+  request and acknowledge handshakes with held data. ``pl_fail`` crosses
+  through a ``sync_bit``, and each reset releases through a
+  ``reset_sync``. No other signal crosses between the domains.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Each
+asserts asynchronously and releases on the second edge of its clock through
+its ``reset_sync``. All other registers have a synchronous reset or none,
+because no ASAP7 scan flop has an asynchronous reset.
+
+- The synchronized core reset forces west ready and all valids that the block
+  drives low at once, after their flops, because a flop with synchronous reset
+  would still complete a handshake at the first edge of reset.
+- The AHB slave forces ``ahb_readyout`` low in the same way while its reset
+  is asserted. It captures the address phase in flops without reset, so a
+  transfer that starts while its reset is being released waits with wait
+  states and is then carried out.
+- After a core reset the banks sweep all tags invalid, the memory port sends a
+  discard, and only then do the west ports open. The core takes its
+  configuration from the fabric registers again before the ports open.
+- A reset of one domain alone leaves the other domain running. The interface
+  specification (section Resets) states what each reset alone does at the
+  ports, and gives the minimum length of each reset with its derivation.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 14 28
+
+   * - Mode
+     - Clocks
+     - ``test_mode``
+     - ``scan_en``
+     - Timed
+   * - ``func``
+     - ``clk`` and ``hclk`` at their functional frequencies
+     - 0
+     - 0
+     - each clock alone, crossings by maximum delay
+   * - ``shift``
+     - both at 100 MHz from their ports
+     - 1
+     - 1
+     - both clocks together
+
+- ``test_mode`` holds all clock gates open and bypasses the reset
+  synchronizers, so the reset pins drive the resets directly.
+- Scan replaces all flops except the synchronizer and reset-synchronizer
+  flops. Placement stitches them into 32 chains balanced to within one flop.
+  A chain that passes between the two domains does so once, through a lockup
+  latch.
+- About 21,500 flops of named storage (estimate) give chains of about 670
+  flops, which take about 6.7 us to shift.
+- ``scan_out`` is tied low in the RTL. The chains exist only in the netlist.
+
+Power intent
+------------
+
+The block has one supply (``VDD``, ``VSS``) and no power switching or
+retention. Power is saved by clock gating.
+
+- Each bank has a coarse clock gate that opens only when the bank has queued,
+  in-flight, flush, fill, sweep or BIST work.
+- Each wide register group (port registers, skid entries, spine and response
+  registers, miss and push buffers) has a separate gate, opened by its load
+  enable.
+- Each macro clock is gated with the macro's enable, because the macro model
+  charges its full clock energy on each edge whatever the enable. That is
+  1.345 pJ an edge, or 2.96 mW per macro with the clock running (estimate,
+  abstract model).
+- Each gate enable comes from a flop through at most two gates.
+- In an idle cycle no macro enable is asserted. A cycle is idle when the
+  engine holds no request, flush, fill, write, replay, sweep or BIST work.
+
+Power is measured at TT, 25 C, with activity from the testbench runs
+``workload`` (full load), ``quarter`` and ``idle``, whose traffic is defined in
+the interface specification (section Latency and throughput).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Target
+     - Limit
+   * - Standard-cell power, idle
+     - at most 15% of full load
+   * - Standard-cell power, quarter load
+     - at most 40% of full load
+   * - Macro enables in an idle cycle
+     - none
+   * - SLVT cells
+     - at most 28% of all cells
+
+Floorplan
+---------
+
+The outline is long east-west, about 1.5:1, at 62% starting utilization
+counting macros and cells. Data flows from west to east. The intake, sequencer
+and log sit at the west end, the banks in the middle, and the response
+arbiters, memory port and epoch controller in an east strip.
+
+.. list-table:: Macro area
+   :header-rows: 1
+   :widths: 30 26 10 34
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84
+     - 4
+     - 5,618
+   * - ``fakeram7_256x256``
+     - 33.25 x 84
+     - 8
+     - 22,344
+   * - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 8
+     - 2,809
+   * - ``fakeram7_256x34``
+     - 8.93 x 42
+     - 8
+     - 3,000
+   * - Total
+     -
+     - 28
+     - 33,771
+
+The named storage alone is about 21,500 flops at 0.36 um2, so we plan on
+about 15,000 um2 of cells until trial synthesis. The core is then
+(33,771 + 15,000) / 0.62 = 78,660 um2, which at 1.5:1 is about 344 x 230 um. The
+outline is frozen from the trial synthesis cell area with the same formula,
+and from then on it is one of the block's limits.
+
+Rows
+~~~~
+
+Two macro rows of 84 um sit against the north and south edges with a 2 um
+halo on each side. That leaves a centre band of 230 - 2 x (84 + 4) = 54 um,
+which is 200 cell rows. The band carries the request spine, the response and
+flush spines, most of the bank logic and the BIST controller.
+
+All macro pins are on one side edge on M4, so each macro faces a logic channel
+with its pin edge. Two banks share a channel, with the data macro of one
+(mirrored) on its west side and the check and tag macros of the next on its
+east side. The check macro (8.36 um) and the tag macro (8.93 um) are stacked
+to 84 um, with the tag macro nearest the band. The north row reads from west to
+east as follows, and the south row repeats it with ``LOG2``, ``LOG3`` and
+banks 4 to 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 16 20
+
+   * - Column
+     - Pin side
+     - Width (um)
+     - x (um)
+   * - West strip (intake, sequencer, log, AHB slave)
+     -
+     - 20
+     - 0 to 20
+   * - ``LOG0``, ``LOG1``
+     - west strip, channel 0
+     - 34.44
+     - 22 to 56.44
+   * - Channel 0
+     -
+     - 18
+     - 58.44 to 76.44
+   * - Bank 0 check and tag, bank 0 data
+     - channel 0, channel 1
+     - 43.18
+     - 78.44 to 121.62
+   * - Channel 1
+     -
+     - 18
+     - 123.62 to 141.62
+   * - Bank 1
+     - channel 1, channel 2
+     - 43.18
+     - 143.62 to 186.80
+   * - Channel 2
+     -
+     - 18
+     - 188.80 to 206.80
+   * - Bank 2
+     - channel 2, channel 3
+     - 43.18
+     - 208.80 to 251.98
+   * - Channel 3
+     -
+     - 18
+     - 253.98 to 271.98
+   * - Bank 3
+     - channel 3, east strip
+     - 43.18
+     - 273.98 to 317.16
+   * - East strip (arbiters, memory port, epoch controller)
+     -
+     - 24.84
+     - 319.16 to 344
+
+The sizes follow from these rules.
+
+- Halos are 2 um on pin sides, band sides, strip sides and edges. Macros
+  that meet back to back (``LOG0`` and ``LOG1``, each bank's check and tag
+  column and its data macro) are placed 1 um apart, and that gap is blocked
+  for cells.
+- A row segment narrower than 14 um beside a macro gets no tap cells, so
+  channels and strips are at least 14 um wide. We give each channel 18 um, for
+  about 650 macro-side flops of the two banks that face it.
+- The fixed widths add to 2 + 34.44 + 4 x (2 + 18 + 2) + 4 x 43.18 + 2 =
+  299.16 um. The remaining 44.84 um go to the west strip (20 um) and the east
+  strip (24.84 um).
+- Bank k has its check and tag pins in channel k and its data pins in
+  channel k+1, and its logic in the band below them, so a bank spans 65.18 um.
+- North-row macros are placed R0 (check, tag, ``LOG0``) and MY (data,
+  ``LOG1``). South-row macros are placed MX and R180. The read-data pins,
+  which are at the lower end of the pin edge in R0, then face the band in both
+  rows.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 48 38
+
+   * - Edge
+     - Ports
+     - Layers and place
+   * - West
+     - ``west0_*`` on the northern half, ``west1_*`` on the southern half
+     - M4 and M6, along the west strip
+   * - East
+     - ``rsp0_*`` on the northern quarter, ``mem_*`` on the middle half,
+       ``rsp1_*`` on the southern quarter
+     - M4 and M6, along the east strip
+   * - North
+     - ``ahb_*``, ``hclk``, ``hresetn``, ``pl_fail`` over the west strip and
+       channel 0, ``scan_*`` and ``test_mode`` spread along the edge
+     - M5 and M7
+   * - South
+     - ``clk`` and ``rst_n`` at the middle
+     - M5 and M7
+
+The east edge carries about 880 pins over 230 um and the west edge about 520,
+which on two layers is about one pin per ten tracks.
+
+Routing
+~~~~~~~
+
+Signals use M1 to M7, and M8 and M9 carry only power. The macros block M1 to
+M4. Over the macro rows M6 is the only east-west layer, and M5 and M7 run
+north-south. The widest buses (two request slots of 214 bits going east, fill
+data going west, pushed lines and responses going east) run in the band and
+over the macro rows on M6.
+
+The buses that join all banks (responses, pushed lines and fill requests) are
+written as AND-OR merges in bank order, so that placement can put each merge
+stage next to the banks it joins. About one merged line per row then crosses
+each cut. At the busiest cut, west of the east strip, that is about 1,450
+wires (estimate), against about 2,600 M6 tracks over the macro rows and about
+1,950 M4 and M6 tracks in the band. Eight separate bank buses would need about
+3,900.
+
+Power grid
+~~~~~~~~~~
+
+- Cell rails run on M1 and M2. Straps run on M5 to M7, and M5 straps over the
+  macros connect to the macros' M4 supply pins. M8 and M9 form a mesh that
+  carries nothing else.
+- VDD and VSS bumps each lie on a 50 um grid over the block, offset from each
+  other by 25 um. They are the sign-off feed points. The M9 pitch divides
+  the 25 um offset, so that straps of each net lie under each bump, and each
+  bump feeds all M9 straps of its net under its pad rather than a single
+  point.
+- Static IR drop must stay within 3% per rail at 1.25 times full-load power,
+  which is 2.4% at the workload's power because static drop scales
+  linearly. Macro power for IR is taken at 3 mW per 256x256, 2 mW per 256x128
+  and 1 mW for the others, scaled by enable duty. Sign-off counts each macro's
+  Liberty clock energy instead, which is at least that figure, hence the
+  macro clock gates.
+- With gated macro clocks and bump feeds over the straps, we expect about
+  1.3% drop at 1.6 W/mm2 (estimate).
+
+Timing budget
+-------------
+
+The core clock is timed at SS, 0.63 V, 100 C with 5% OCV, a setup
+uncertainty of 27 ps and a hold uncertainty of 8 ps. A cycle holds about 12
+to 16 gate levels at that corner, and a 64-bit adder takes about half of it.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Interface
+     - External delay
+     - Period
+     - Left for the block
+   * - West requests (``west*``)
+     - 410 ps
+     - 909 ps
+     - 472 ps into the port register, and the same from the ready flop
+   * - East responses (``rsp*``)
+     - 360 ps
+     - 909 ps
+     - 522 ps
+   * - Memory port (``mem_*``)
+     - 480 ps
+     - 909 ps
+     - 402 ps
+   * - AHB-Lite (``ahb_*``)
+     - 1.2 ns
+     - 2.5 ns
+     - 1.27 ns
+
+- Each input port goes into a flop in the strip at its edge, and each
+  output comes from a flop there, through at most the reset gate for readies
+  and valids. ``rsp*_ready``, ``mem_rd_ready`` and ``mem_wr_ready`` steer only
+  the output register of their port and its skid entry. They do not reach a
+  bank in the same cycle, because a bank can be 300 um away.
+- Buses that cross the outline (request spine, response spine, fill data,
+  pushed lines) leave a flop and end in a flop, with at most one gate level at
+  each end.
+- Clock-gate enables come from a flop through at most two gates. A gate sits
+  above the leaf buffers, so its clock arrives early, and we budget the
+  enable path at half a cycle.
+- The bypass loop holds the operand multiplexer, the 64-bit add or compare,
+  the opcode multiplexer and the result register, which is about half a cycle
+  for the adder and four gate levels besides.
+- The flush check loop compares the atomic's index with the in-flight flush
+  read and reads the closed map bit (a 256-to-1 selection), then sets the copy
+  on write decision, in one cycle.
+- Macro inputs need 50 ps of hold at all corners in the macro model, 58 ps
+  with the hold uncertainty. With the macro clocks 30 to 50 ps early, about 20
+  ps of data delay remains to be added on the worst input. Issue and write
+  back use about 400 of the 909 ps and pay for the earlier capture. The macro
+  clock-to-output of 218 ps is the model's typical figure, used at every
+  corner (estimate).
+- The paths from ``rst_n`` and ``hresetn`` through the reset synchronizers'
+  asynchronous clear to the forced readies, valids and ``ahb_readyout`` are
+  held to a maximum delay of 400 ps. They are not timed against a clock,
+  because the reset asserts at any time. The paths into the synchronizers
+  themselves are not timed, because the synchronizers handle the release.
+- Paths between ``clk`` and ``hclk`` end at a ``sync_bit`` or carry data held
+  by a handshake. They are held to a maximum delay of one period of the
+  receiving clock, so the held data settles before the synchronized request
+  is seen. ``pl_fail`` is not timed into its ``sync_bit``.
+
+Host memory contract
+--------------------
+
+The engine relies on the host memory contract given in the interface
+specification (section Host memory contract). Three of its rules carry the
+design.
+
+- A fill returns all writes accepted before the fill request was accepted.
+  With the fill holds in the bank and the memory port, this orders a fill
+  behind the write-back of the same line.
+- From its power-loss instant until it accepts the discard, memory drops
+  writes and barriers and acknowledges nothing new. An acknowledge given
+  before that instant is durable, so the engine keeps taking acknowledges
+  while it handles a power loss.
+- Memory accepts a discard only after answering or cancelling all earlier
+  fills and barriers. The engine sends nothing and ignores fill data until
+  its discard is accepted, so no answer from before a reset or power loss can
+  meet a reused fill id or epoch number.
+
+Model-checked rules
+-------------------
+
+The epoch, durability, reset and replay rules above, and the bank pipeline
+with its tables, stalls and bypasses, are checked by two Murphi models at the
+smallest size at which requests collide. ``make model`` runs them. This
+section records the rules they check, what they found, what their writing
+needed us to decide, and what each model leaves out. No model results are
+recorded yet.
+
+Status of the figures
+---------------------
+
+The figures in this document are planning figures. No synthesis, layout or
+simulation has been run for them yet. Figures marked as estimates rest on the
+unit cell counts above or on the macro models, which are abstract and give one
+typical corner for all corners. Trial synthesis replaces the cell area, and
+the first routed layout replaces the wiring and timing estimates.
