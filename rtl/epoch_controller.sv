@@ -1,0 +1,247 @@
+// Epoch closes, flush tracking, persist barriers and log retirement.
+module epoch_controller
+  import windlass_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // CLOSE TRIGGERS
+  input  logic [15:0]        epoch_interval,
+  input  logic               close_cmd,
+  input  logic               replay_close,
+  output logic               replay_close_ack,
+  input  logic               pl_active,
+  input  logic               discard_done,
+
+  // SEQUENCER
+  input  logic               epoch_has_atomic,
+  output logic               close_req,
+  input  logic               close_ack,
+  input  logic [SEQ_W-1:0]   close_boundary,
+  output logic [EPOCH_W-1:0] open_epoch,
+
+  // FLUSH AND BARRIER
+  input  logic [EPOCH_W-1:0] bank_flushed_epoch [NUM_BANKS],
+  output logic               barrier_req,
+  output logic [EPOCH_W-1:0] barrier_epoch,
+  input  logic               barrier_sent,
+
+  // DURABILITY
+  input  logic               durable_valid,
+  input  logic [EPOCH_W-1:0] durable_in_epoch,
+  output logic               retire_valid,
+  output logic [SEQ_W-1:0]   retire_seq,
+  output logic [EPOCH_W-1:0] durable_epoch,
+  output logic               all_durable
+);
+
+  localparam int MAX_CLOSED = 4;
+
+  // TIMER AND CLOSE STATE
+  logic [15:0]        timer_q;
+  logic               expire;
+  logic               trigger;
+  logic               close_due_q;
+  logic               close_req_q;
+  logic               close_is_replay_q;
+  logic               replay_pending_q;
+  logic               close_room;
+  logic               start_normal;
+  logic               start_replay;
+  logic               replay_empty;
+  logic               close_req_next;
+
+  // CLOSED EPOCHS
+  // The closed epochs waiting for their acknowledge are consecutive, from
+  // head_epoch_q up to open_epoch - 1. Only the newest can still be flushing.
+  logic [SEQ_W-1:0]   boundary_q [MAX_CLOSED];
+  logic [1:0]         head_q;
+  logic [2:0]         count_q;
+  logic [2:0]         sent_q;              // closed epochs whose barrier went out
+  logic               flushing_q;
+  logic [EPOCH_W-1:0] flush_epoch_q;
+  logic [EPOCH_W-1:0] head_epoch_q;
+  logic [EPOCH_W-1:0] open_epoch_q;
+  logic               discard_seen_q;
+
+  logic               banks_flushed;
+  logic               flush_done;
+  logic               ack_take;
+  logic               forget;
+  logic [1:0]         head_next;
+  logic [2:0]         count_next;
+  logic [2:0]         sent_next;
+  logic               flushing_next;
+  logic [EPOCH_W-1:0] head_epoch_next;
+  logic [EPOCH_W-1:0] open_epoch_next;
+
+  // PERIODIC CLOSE TIMER
+  // The timer runs freely, so a close that had to wait does not shift the
+  // following ones. An interval of 0 behaves as 1.
+  assign expire = (17'(timer_q) + 17'd1) >= 17'(epoch_interval);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timer_q <= '0;
+    end else if (expire) begin
+      timer_q <= '0;
+    end else begin
+      timer_q <= timer_q + 16'd1;
+    end
+  end
+
+  // CLOSE REQUEST
+  assign trigger = (expire || close_cmd) && epoch_has_atomic && !close_req_q && !pl_active;
+  assign close_room = count_q != 3'(MAX_CLOSED) && !flushing_q;
+  assign start_normal = !close_req_q && !replay_pending_q && close_due_q && !pl_active && close_room;
+  assign start_replay = !close_req_q && replay_pending_q && epoch_has_atomic && close_room;
+  assign replay_empty = !close_req_q && replay_pending_q && !epoch_has_atomic;
+  assign close_req_next = (close_req_q && !close_ack) || start_normal || start_replay;
+
+  // A replay close is decided one cycle after its pulse, so that the stamp of
+  // the last replayed atomic is already seen in epoch_has_atomic.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_due_q <= 1'b0;
+      close_req_q <= 1'b0;
+      close_is_replay_q <= 1'b0;
+      replay_pending_q <= 1'b0;
+      replay_close_ack <= 1'b0;
+    end else begin
+      close_due_q <= (close_due_q || trigger) && !start_normal && !pl_active;
+      close_req_q <= close_req_next;
+      replay_close_ack <= (close_ack && close_is_replay_q) || replay_empty;
+      if (!discard_done) begin
+        replay_pending_q <= 1'b0;
+      end else if (replay_close) begin
+        replay_pending_q <= 1'b1;
+      end else if (start_replay || replay_empty) begin
+        replay_pending_q <= 1'b0;
+      end
+      if (!discard_done || close_ack) begin
+        close_is_replay_q <= 1'b0;
+      end else if (start_replay) begin
+        close_is_replay_q <= 1'b1;
+      end
+    end
+  end
+
+  // FLUSH TRACKING
+  always_comb begin
+    banks_flushed = 1'b1;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (bank_flushed_epoch[b] != flush_epoch_q) begin
+        banks_flushed = 1'b0;
+      end
+    end
+  end
+
+  assign flush_done = flushing_q && banks_flushed;
+
+  // ACKNOWLEDGE
+  // An acknowledge is taken only for the oldest closed epoch once its barrier
+  // went out, because memory can still answer a barrier sent before a core
+  // reset, and its epoch number is used again after the reset.
+  assign ack_take = durable_valid && (sent_q != 3'd0 || barrier_sent) && durable_in_epoch == head_epoch_q;
+
+  // After a power loss the discard drops every write without an acknowledged
+  // barrier, so every closed epoch still waiting is forgotten once it is
+  // accepted. Their log entries are replayed into the open epoch.
+  assign forget = discard_done && !discard_seen_q;
+
+  always_comb begin
+    head_next = head_q;
+    count_next = count_q;
+    sent_next = sent_q;
+    flushing_next = flushing_q && !flush_done;
+    head_epoch_next = head_epoch_q;
+    open_epoch_next = open_epoch_q;
+    if (barrier_sent) begin
+      sent_next = sent_next + 3'd1;
+    end
+    if (ack_take) begin
+      head_next = head_q + 2'd1;
+      count_next = count_next - 3'd1;
+      sent_next = sent_next - 3'd1;
+      head_epoch_next = head_epoch_q + EPOCH_W'(1);
+    end
+    if (close_ack) begin
+      count_next = count_next + 3'd1;
+      flushing_next = 1'b1;
+      open_epoch_next = open_epoch_q + EPOCH_W'(1);
+    end
+    if (forget) begin
+      count_next = '0;
+      sent_next = '0;
+      flushing_next = 1'b0;
+      head_epoch_next = open_epoch_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_q <= '0;
+      count_q <= '0;
+      sent_q <= '0;
+      flushing_q <= 1'b0;
+      head_epoch_q <= '0;
+      open_epoch_q <= '0;
+      discard_seen_q <= 1'b0;
+    end else begin
+      head_q <= head_next;
+      count_q <= count_next;
+      sent_q <= sent_next;
+      flushing_q <= flushing_next;
+      head_epoch_q <= head_epoch_next;
+      open_epoch_q <= open_epoch_next;
+      discard_seen_q <= discard_done;
+    end
+  end
+
+  // The tail slot is the same before and after an acknowledge in this cycle.
+  always_ff @(posedge clk) begin
+    if (close_ack) begin
+      boundary_q[head_q + count_q[1:0]] <= close_boundary;
+      flush_epoch_q <= open_epoch_q;
+    end
+  end
+
+  assign open_epoch = open_epoch_q;
+  assign close_req = close_req_q;
+
+  // BARRIER REQUEST
+  // No barrier is asked for while a power loss is handled, because the
+  // closed epochs are forgotten when its discard is accepted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      barrier_req <= 1'b0;
+      barrier_epoch <= '0;
+    end else begin
+      barrier_req <= !pl_active && (sent_next + 3'(flushing_next)) < count_next;
+      barrier_epoch <= head_epoch_next + EPOCH_W'(sent_next);
+    end
+  end
+
+  // RETIREMENT AND STATUS
+  // durable_epoch starts at 255, the epoch before the first open epoch.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_valid <= 1'b0;
+      durable_epoch <= '1;
+      all_durable <= 1'b1;
+    end else begin
+      retire_valid <= ack_take;
+      if (ack_take) begin
+        durable_epoch <= head_epoch_q;
+      end
+      all_durable <= count_next == 3'd0 && !epoch_has_atomic;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ack_take) begin
+      retire_seq <= boundary_q[head_q];
+    end
+  end
+
+endmodule
