@@ -1,0 +1,484 @@
+// AHB-Lite control and status registers, with their crossing to the core clock.
+module control_regs
+  import windlass_pkg::*;
+(
+  // FABRIC CLOCK AND RESET
+  input  logic                   hclk,
+  input  logic                   hresetn,
+
+  // AHB-LITE
+  input  logic                   ahb_sel,
+  input  logic [11:0]            ahb_addr,
+  input  logic [1:0]             ahb_trans,
+  input  logic                   ahb_write,
+  input  logic [2:0]             ahb_size,
+  input  logic [31:0]            ahb_wdata,
+  output logic [31:0]            ahb_rdata,
+  input  logic                   ahb_ready,
+  output logic                   ahb_readyout,
+  output logic                   ahb_resp,
+  output logic                   ahb_irq,
+
+  // CORE CLOCK AND RESET
+  input  logic                   clk,
+  input  logic                   core_rst_n,
+
+  // CONFIGURATION AND COMMANDS
+  output logic [15:0]            epoch_interval,
+  output logic                   close_cmd,
+  output ecc_inject_t            ecc_inject,
+  output logic                   bist_start,
+
+  // CORE STATUS
+  input  logic [EPOCH_W-1:0]     open_epoch,
+  input  logic [EPOCH_W-1:0]     durable_epoch,
+  input  logic [2:0]             replay_state,
+  input  logic [LOG_INDEX_W:0]   log_free,
+  input  logic                   log_corrected,
+  input  logic                   log_uncorrectable,
+  input  logic                   bank_corrected,
+  input  logic                   bank_uncorrectable,
+  input  logic                   bist_busy,
+  input  logic                   bist_done,
+  input  logic                   bist_pass,
+  input  logic [3*NUM_BANKS+3:0] macro_fail
+);
+
+  localparam int NUM_MACROS = 3 * NUM_BANKS + 4;
+  localparam logic [15:0] INTERVAL_RESET = 16'd100;
+  localparam logic [31:0] ID_VALUE = {16'h5741, 8'h01, 8'(NUM_BANKS)};
+
+  // REGISTER INDEXES (BYTE OFFSET / 4)
+  localparam logic [3:0] REG_ID = 4'd0;
+  localparam logic [3:0] REG_CONTROL = 4'd1;
+  localparam logic [3:0] REG_EPOCH_INTERVAL = 4'd2;
+  localparam logic [3:0] REG_STATUS = 4'd3;
+  localparam logic [3:0] REG_LOG_FREE = 4'd4;
+  localparam logic [3:0] REG_ECC_ERRORS = 4'd5;
+  localparam logic [3:0] REG_BIST_FAIL = 4'd6;
+  localparam logic [3:0] REG_IRQ_STATUS = 4'd7;
+  localparam logic [3:0] REG_IRQ_ENABLE = 4'd8;
+
+  // CONTROL BITS
+  localparam int CONTROL_CLOSE = 0;
+  localparam int CONTROL_BIST_START = 1;
+  localparam int CONTROL_ARM_BANK = 2;
+  localparam int CONTROL_ARM_LOG = 3;
+  localparam int CONTROL_DOUBLE_BIT = 4;
+  localparam int CONTROL_ON_CHECK = 5;
+
+  // ERROR COUNTS
+  localparam int COUNT_LOG_CORRECTED = 0;
+  localparam int COUNT_LOG_UNCORRECTABLE = 1;
+  localparam int COUNT_BANK_CORRECTED = 2;
+  localparam int COUNT_BANK_UNCORRECTABLE = 3;
+
+  // AHB TRANSFER TYPES
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] TRANS_SEQ = 2'b11;
+  localparam logic [2:0] SIZE_WORD = 3'b010;
+
+  typedef struct packed {
+    logic [15:0] interval;
+    logic [3:0]  command;       // CONTROL bits 3:0
+    logic        double_bit;
+    logic        on_check;
+  } forward_t;
+
+  typedef struct packed {
+    logic [EPOCH_W-1:0]    open_epoch;
+    logic [EPOCH_W-1:0]    durable_epoch;
+    logic [2:0]            replay_state;
+    logic [LOG_INDEX_W:0]  log_free;
+    logic                  bist_busy;
+    logic                  bist_done;
+    logic                  bist_pass;
+    logic                  bist_refused;
+    logic [NUM_MACROS-1:0] macro_fail;
+    logic [3:0][7:0]       errors;  // wrapping event counts
+  } status_t;
+
+  // CROSSING
+  forward_t forward_fabric;
+  forward_t forward_core;
+  status_t  status_core;
+  status_t  status_fabric;
+  logic     forward_load;
+  logic     return_valid;
+  logic     forward_valid;
+  logic     core_in_reset;
+
+  control_handshake #(
+    .FORWARD_W ($bits(forward_t)),
+    .RETURN_W  ($bits(status_t))
+  ) u_handshake (
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .forward_data  (forward_fabric),
+    .forward_load  (forward_load),
+    .return_valid  (return_valid),
+    .return_held   (status_fabric),
+    .core_in_reset (core_in_reset),
+    .clk           (clk),
+    .core_rst_n    (core_rst_n),
+    .forward_valid (forward_valid),
+    .forward_held  (forward_core),
+    .return_data   (status_core)
+  );
+
+  // CORE SIDE
+
+  logic [3:0][7:0] event_count_q;
+  logic [3:0]      command_q;
+  logic            delivered_q;
+  logic            start_sent_q;
+  logic            busy_before_q;
+  logic            bist_refused_q;
+
+  // CONFIGURATION CAPTURE
+  // Held data from the fabric side goes only into registers enabled by the
+  // handshake, and the command pulses follow one cycle later.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      epoch_interval <= INTERVAL_RESET;
+      command_q <= '0;
+      delivered_q <= 1'b0;
+      ecc_inject.double_bit <= 1'b0;
+      ecc_inject.on_check <= 1'b0;
+    end else begin
+      delivered_q <= forward_valid;
+      if (forward_valid) begin
+        epoch_interval <= forward_core.interval;
+        command_q <= forward_core.command;
+        ecc_inject.double_bit <= forward_core.double_bit;
+        ecc_inject.on_check <= forward_core.on_check;
+      end
+    end
+  end
+
+  // COMMAND PULSES
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      close_cmd <= 1'b0;
+      bist_start <= 1'b0;
+      ecc_inject.arm_bank <= 1'b0;
+      ecc_inject.arm_log <= 1'b0;
+    end else begin
+      close_cmd <= delivered_q && command_q[CONTROL_CLOSE];
+      bist_start <= delivered_q && command_q[CONTROL_BIST_START];
+      ecc_inject.arm_bank <= delivered_q && command_q[CONTROL_ARM_BANK];
+      ecc_inject.arm_log <= delivered_q && command_q[CONTROL_ARM_LOG];
+    end
+  end
+
+  // ERROR EVENT COUNTS
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      event_count_q <= '0;
+    end else begin
+      if (log_corrected) begin
+        event_count_q[COUNT_LOG_CORRECTED] <= event_count_q[COUNT_LOG_CORRECTED] + 8'd1;
+      end
+      if (log_uncorrectable) begin
+        event_count_q[COUNT_LOG_UNCORRECTABLE] <= event_count_q[COUNT_LOG_UNCORRECTABLE] + 8'd1;
+      end
+      if (bank_corrected) begin
+        event_count_q[COUNT_BANK_CORRECTED] <= event_count_q[COUNT_BANK_CORRECTED] + 8'd1;
+      end
+      if (bank_uncorrectable) begin
+        event_count_q[COUNT_BANK_UNCORRECTABLE] <= event_count_q[COUNT_BANK_UNCORRECTABLE] + 8'd1;
+      end
+    end
+  end
+
+  // REFUSED BIST START
+  // The BIST raises busy in the cycle after a start that it takes. A start
+  // that does not make busy rise was refused, or came while a run was going.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      start_sent_q <= 1'b0;
+      busy_before_q <= 1'b0;
+      bist_refused_q <= 1'b0;
+    end else begin
+      start_sent_q <= bist_start;
+      busy_before_q <= bist_busy;
+      if (start_sent_q) begin
+        bist_refused_q <= !(bist_busy && !busy_before_q);
+      end
+    end
+  end
+
+  // STATUS SNAPSHOT
+  // The macro fail flags have no reset and read as unknown until the first
+  // BIST clears them, so they are passed on only once a run is done.
+  assign status_core.open_epoch = open_epoch;
+  assign status_core.durable_epoch = durable_epoch;
+  assign status_core.replay_state = replay_state;
+  assign status_core.log_free = log_free;
+  assign status_core.bist_busy = bist_busy;
+  assign status_core.bist_done = bist_done;
+  assign status_core.bist_pass = bist_pass;
+  assign status_core.bist_refused = bist_refused_q;
+  assign status_core.macro_fail = bist_done ? macro_fail : '0;
+  assign status_core.errors = event_count_q;
+
+  // FABRIC SIDE
+
+  logic       accept;
+  logic [3:0] index;
+  logic       word_access;
+  logic       mapped;
+  logic       command_blocked;
+  logic       access_q;
+  logic       write_q;
+  logic [3:0] index_q;
+  logic       error_first_q;
+  logic       error_second_q;
+
+  // ADDRESS PHASE
+  // A CONTROL write is refused in the address phase while the core is seen in
+  // reset, because the ERROR response must start before the data arrives.
+  assign accept = ahb_sel && ahb_ready && (ahb_trans == TRANS_NONSEQ || ahb_trans == TRANS_SEQ);
+  assign index = ahb_addr[5:2];
+  assign word_access = ahb_size == SIZE_WORD && ahb_addr[1:0] == 2'b00;
+  assign mapped = ahb_addr[11:6] == 6'd0 && index <= REG_IRQ_ENABLE;
+  assign command_blocked = ahb_write && index == REG_CONTROL && core_in_reset;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      access_q <= 1'b0;
+      write_q <= 1'b0;
+      index_q <= '0;
+      error_first_q <= 1'b0;
+      error_second_q <= 1'b0;
+    end else begin
+      access_q <= accept && word_access && mapped && !command_blocked;
+      error_first_q <= accept && !(word_access && mapped && !command_blocked);
+      error_second_q <= error_first_q;
+      if (accept) begin
+        write_q <= ahb_write;
+        index_q <= index;
+      end
+    end
+  end
+
+  // RESPONSE
+  // The port inserts wait states while its reset is asserted, forced after the
+  // flops. A master that leaves reset first then holds its address phase until
+  // the port takes it, two hclk edges after hresetn rises.
+  assign ahb_readyout = !error_first_q && hresetn;
+  assign ahb_resp = (error_first_q || error_second_q) && hresetn;
+
+  // DATA PHASE STROBES
+  logic write_strobe;
+  logic read_strobe;
+  logic write_control;
+  logic write_interval;
+  logic write_errors;
+  logic write_irq_status;
+  logic write_irq_enable;
+
+  assign write_strobe = access_q && write_q;
+  assign read_strobe = access_q && !write_q;
+  assign write_control = write_strobe && index_q == REG_CONTROL;
+  assign write_interval = write_strobe && index_q == REG_EPOCH_INTERVAL;
+  assign write_errors = write_strobe && index_q == REG_ECC_ERRORS;
+  assign write_irq_status = write_strobe && index_q == REG_IRQ_STATUS;
+  assign write_irq_enable = write_strobe && index_q == REG_IRQ_ENABLE;
+
+  // CONFIGURATION
+  logic [15:0] interval_q;
+  logic        ecc_double_q;
+  logic        ecc_on_check_q;
+
+  // An interval of zero is stored as one, so that the epoch timer always runs.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      interval_q <= INTERVAL_RESET;
+    end else if (write_interval) begin
+      interval_q <= (ahb_wdata[15:0] == 16'd0) ? 16'd1 : ahb_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      ecc_double_q <= 1'b0;
+      ecc_on_check_q <= 1'b0;
+    end else if (write_control && (ahb_wdata[CONTROL_ARM_BANK] || ahb_wdata[CONTROL_ARM_LOG])) begin
+      ecc_double_q <= ahb_wdata[CONTROL_DOUBLE_BIT];
+      ecc_on_check_q <= ahb_wdata[CONTROL_ON_CHECK];
+    end
+  end
+
+  // COMMANDS
+  // A command stays pending until a status snapshot taken after its delivery
+  // has come back, so that STATUS read after COMMAND_PENDING clears shows its
+  // effect. A core reset drops every command not yet delivered.
+  logic [3:0] command_written;
+  logic [3:0] command_pending_q;
+  logic       command_in_flight_q;
+  logic       command_awaiting_q;
+
+  assign command_written = write_control ? ahb_wdata[3:0] : 4'b0000;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn || core_in_reset) begin
+      command_pending_q <= '0;
+      command_in_flight_q <= 1'b0;
+      command_awaiting_q <= 1'b0;
+    end else begin
+      command_pending_q <= (forward_load ? 4'b0000 : command_pending_q) | command_written;
+      if (forward_load) begin
+        command_in_flight_q <= |command_pending_q;
+      end
+      if (return_valid) begin
+        command_in_flight_q <= 1'b0;
+        command_awaiting_q <= command_in_flight_q;
+      end
+    end
+  end
+
+  assign forward_fabric.interval = interval_q;
+  assign forward_fabric.command = command_pending_q;
+  assign forward_fabric.double_bit = ecc_double_q;
+  assign forward_fabric.on_check = ecc_on_check_q;
+
+  // STATUS
+  // Held data from the core side goes only into status_q, enabled by the
+  // handshake. While the core is in reset the snapshot reads as the core's
+  // reset state, which is also the base for the error counts after the reset.
+  status_t status_q;
+  logic    status_valid_q;
+  logic    baseline_valid_q;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      status_q <= '0;
+      status_valid_q <= 1'b0;
+      baseline_valid_q <= 1'b0;
+    end else if (core_in_reset) begin
+      status_q <= '0;
+      status_valid_q <= 1'b0;
+      baseline_valid_q <= 1'b1;
+    end else if (return_valid) begin
+      status_q <= status_fabric;
+      status_valid_q <= 1'b1;
+      baseline_valid_q <= 1'b1;
+    end
+  end
+
+  // SNAPSHOT DIFFERENCE
+  // The cycle after a capture compares the new snapshot with the one before.
+  // The first snapshot after a fabric reset only sets the base, because the
+  // core's counts go on from before the reset.
+  logic            captured_q;
+  logic            counted_q;
+  logic [3:0][7:0] errors_before_q;
+  logic            done_before_q;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn || core_in_reset) begin
+      captured_q <= 1'b0;
+      counted_q <= 1'b0;
+      errors_before_q <= '0;
+      done_before_q <= 1'b0;
+    end else begin
+      captured_q <= return_valid;
+      counted_q <= return_valid && baseline_valid_q;
+      if (captured_q) begin
+        errors_before_q <= status_q.errors;
+        done_before_q <= status_q.bist_done;
+      end
+    end
+  end
+
+  // ERROR COUNTS
+  logic [3:0][7:0] error_step;
+  logic [3:0][7:0] error_count_q;
+
+  for (genvar i = 0; i < 4; i++) begin : gen_error_count
+    logic       clear;
+    logic [7:0] base;
+    logic [8:0] sum;
+
+    assign error_step[i] = counted_q ? status_q.errors[i] - errors_before_q[i] : 8'd0;
+    assign clear = write_errors && ahb_wdata[8*i +: 8] != 8'd0;
+    assign base = clear ? 8'd0 : error_count_q[i];
+    assign sum = {1'b0, base} + {1'b0, error_step[i]};
+
+    always_ff @(posedge hclk) begin
+      if (!hresetn) begin
+        error_count_q[i] <= '0;
+      end else begin
+        error_count_q[i] <= sum[8] ? 8'hff : sum[7:0];
+      end
+    end
+  end
+
+  // INTERRUPTS
+  logic [1:0] irq_status_q;
+  logic [1:0] irq_enable_q;
+  logic [1:0] irq_event;
+  logic [1:0] irq_clear;
+  logic       irq_q;
+
+  assign irq_event[0] = counted_q && status_q.bist_done && !done_before_q;
+  assign irq_event[1] = error_step[COUNT_LOG_UNCORRECTABLE] != 8'd0
+                     || error_step[COUNT_BANK_UNCORRECTABLE] != 8'd0;
+  assign irq_clear = write_irq_status ? ahb_wdata[1:0] : 2'b00;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      irq_status_q <= '0;
+      irq_enable_q <= '0;
+      irq_q <= 1'b0;
+    end else begin
+      irq_status_q <= (irq_status_q & ~irq_clear) | irq_event;
+      if (write_irq_enable) begin
+        irq_enable_q <= ahb_wdata[1:0];
+      end
+      irq_q <= |(irq_status_q & irq_enable_q);
+    end
+  end
+
+  assign ahb_irq = irq_q && hresetn;
+
+  // READ DATA
+  logic        command_pending;
+  logic [31:0] status_word;
+  logic [31:0] read_value;
+
+  assign command_pending = (|command_pending_q) || command_in_flight_q || command_awaiting_q;
+
+  always_comb begin
+    status_word = '0;
+    status_word[7:0] = status_q.open_epoch;
+    status_word[15:8] = status_q.durable_epoch;
+    status_word[18:16] = status_q.replay_state;
+    status_word[20] = status_q.bist_busy;
+    status_word[21] = status_q.bist_done;
+    status_word[22] = status_q.bist_pass;
+    status_word[23] = status_q.bist_refused;
+    status_word[24] = core_in_reset;
+    status_word[25] = command_pending;
+    status_word[26] = status_valid_q;
+  end
+
+  always_comb begin
+    read_value = '0;
+    case (index_q)
+      REG_ID:             read_value = ID_VALUE;
+      REG_EPOCH_INTERVAL: read_value[15:0] = interval_q;
+      REG_STATUS:         read_value = status_word;
+      REG_LOG_FREE:       read_value[LOG_INDEX_W:0] = status_q.log_free;
+      REG_ECC_ERRORS:     read_value = error_count_q;
+      REG_BIST_FAIL:      read_value[NUM_MACROS-1:0] = status_q.macro_fail;
+      REG_IRQ_STATUS:     read_value[1:0] = irq_status_q;
+      REG_IRQ_ENABLE:     read_value[1:0] = irq_enable_q;
+      default:            read_value = '0;
+    endcase
+  end
+
+  assign ahb_rdata = read_strobe ? read_value : '0;
+
+endmodule
