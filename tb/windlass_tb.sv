@@ -1,0 +1,1797 @@
+`timescale 1ns/1ps
+
+module windlass_tb;
+  import windlass_pkg::*;
+  import tb_pkg::*;
+
+  localparam realtime HCLK_PERIOD = 2.5;
+  localparam int TRAFFIC_OFF = 0;
+  localparam int TRAFFIC_EVERY_CYCLE = 1;
+  localparam int TRAFFIC_QUARTER = 2;
+  localparam int TRAFFIC_RANDOM = 3;
+  localparam int STALL_LIMIT = 4000;
+  localparam int ERROR_LIMIT = 5;
+
+  // CLOCKS AND RESETS
+  logic    clk;
+  logic    hclk;
+  logic    rst_n;
+  logic    hresetn;
+  realtime clk_high;
+  realtime clk_low;
+  int      cycle;
+
+  // WEST AND EAST PORTS
+  logic         west0_valid;
+  logic         west0_ready;
+  logic [255:0] west0_data;
+  logic         west1_valid;
+  logic         west1_ready;
+  logic [255:0] west1_data;
+  logic         rsp0_valid;
+  logic         rsp0_ready;
+  logic [127:0] rsp0_data;
+  logic         rsp1_valid;
+  logic         rsp1_ready;
+  logic [127:0] rsp1_data;
+
+  // EAST MEMORY PORT
+  logic         mem_rd_valid;
+  logic         mem_rd_ready;
+  logic [38:0]  mem_rd_addr;
+  logic [4:0]   mem_rd_id;
+  logic         mem_fill_valid;
+  logic [4:0]   mem_fill_id;
+  logic [255:0] mem_fill_data;
+  logic         mem_wr_valid;
+  logic         mem_wr_ready;
+  logic [1:0]   mem_wr_cmd;
+  logic [38:0]  mem_wr_addr;
+  logic [255:0] mem_wr_data;
+  logic [7:0]   mem_wr_epoch;
+  logic         mem_durable_valid;
+  logic [7:0]   mem_durable_epoch;
+
+  // CONTROL PORT, POWER LOSS AND TEST
+  logic         ahb_sel;
+  logic [11:0]  ahb_addr;
+  logic [1:0]   ahb_trans;
+  logic         ahb_write;
+  logic [2:0]   ahb_size;
+  logic [31:0]  ahb_wdata;
+  logic [31:0]  ahb_rdata;
+  logic         ahb_ready;
+  logic         ahb_readyout;
+  logic         ahb_resp;
+  logic         ahb_irq;
+  logic         pl_fail;
+  logic         scan_en;
+  logic         test_mode;
+  logic [31:0]  scan_in;
+  logic [31:0]  scan_out;
+
+  windlass dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .west0_valid       (west0_valid),
+    .west0_ready       (west0_ready),
+    .west0_data        (west0_data),
+    .west1_valid       (west1_valid),
+    .west1_ready       (west1_ready),
+    .west1_data        (west1_data),
+    .rsp0_valid        (rsp0_valid),
+    .rsp0_ready        (rsp0_ready),
+    .rsp0_data         (rsp0_data),
+    .rsp1_valid        (rsp1_valid),
+    .rsp1_ready        (rsp1_ready),
+    .rsp1_data         (rsp1_data),
+    .mem_rd_valid      (mem_rd_valid),
+    .mem_rd_ready      (mem_rd_ready),
+    .mem_rd_addr       (mem_rd_addr),
+    .mem_rd_id         (mem_rd_id),
+    .mem_fill_valid    (mem_fill_valid),
+    .mem_fill_id       (mem_fill_id),
+    .mem_fill_data     (mem_fill_data),
+    .mem_wr_valid      (mem_wr_valid),
+    .mem_wr_ready      (mem_wr_ready),
+    .mem_wr_cmd        (mem_wr_cmd),
+    .mem_wr_addr       (mem_wr_addr),
+    .mem_wr_data       (mem_wr_data),
+    .mem_wr_epoch      (mem_wr_epoch),
+    .mem_durable_valid (mem_durable_valid),
+    .mem_durable_epoch (mem_durable_epoch),
+    .ahb_sel           (ahb_sel),
+    .ahb_addr          (ahb_addr),
+    .ahb_trans         (ahb_trans),
+    .ahb_write         (ahb_write),
+    .ahb_size          (ahb_size),
+    .ahb_wdata         (ahb_wdata),
+    .ahb_rdata         (ahb_rdata),
+    .ahb_ready         (ahb_ready),
+    .ahb_readyout      (ahb_readyout),
+    .ahb_resp          (ahb_resp),
+    .ahb_irq           (ahb_irq),
+    .pl_fail           (pl_fail),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  reference_model model (
+    .cycle (cycle)
+  );
+
+  host_memory memory (
+    .clk               (clk),
+    .cycle             (cycle),
+    .mem_rd_valid      (mem_rd_valid),
+    .mem_rd_ready      (mem_rd_ready),
+    .mem_rd_addr       (mem_rd_addr),
+    .mem_rd_id         (mem_rd_id),
+    .mem_fill_valid    (mem_fill_valid),
+    .mem_fill_id       (mem_fill_id),
+    .mem_fill_data     (mem_fill_data),
+    .mem_wr_valid      (mem_wr_valid),
+    .mem_wr_ready      (mem_wr_ready),
+    .mem_wr_cmd        (mem_wr_cmd),
+    .mem_wr_addr       (mem_wr_addr),
+    .mem_wr_data       (mem_wr_data),
+    .mem_wr_epoch      (mem_wr_epoch),
+    .mem_durable_valid (mem_durable_valid),
+    .mem_durable_epoch (mem_durable_epoch)
+  );
+
+  ahb_master ahb (
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .ahb_sel      (ahb_sel),
+    .ahb_addr     (ahb_addr),
+    .ahb_trans    (ahb_trans),
+    .ahb_write    (ahb_write),
+    .ahb_size     (ahb_size),
+    .ahb_wdata    (ahb_wdata),
+    .ahb_rdata    (ahb_rdata),
+    .ahb_readyout (ahb_readyout),
+    .ahb_resp     (ahb_resp)
+  );
+
+  // The engine is the only slave on its bus
+  assign ahb_ready = ahb_readyout;
+
+  // RUN SETTINGS
+  string test;
+  int    seed;
+  int    pl_skew;
+  int    cycle_limit;
+
+  // TRAFFIC
+  logic [255:0] west_queue0[$];
+  logic [255:0] west_queue1[$];
+  int           traffic_mode;
+  int           traffic_percent;
+  line_addr_t   working_lines[$];
+  int           add_percent;
+  int           swap_percent;
+  int           malformed_percent;
+  logic [15:0]  next_tag0;
+  logic [15:0]  next_tag1;
+  int           rsp_ready_percent0;
+  int           rsp_ready_percent1;
+
+  // MONITOR STATE
+  bit           judge;
+  int           errors;
+  int           first_error_cycle;
+  int           accepts0;
+  int           accepts1;
+  int           responses0;
+  int           responses1;
+  int           last_progress_cycle;
+  bit           rsp_waiting0;
+  bit           rsp_waiting1;
+  int           first_valid0;
+  int           first_valid1;
+  logic [127:0] rsp_held0;
+  logic [127:0] rsp_held1;
+  int           hold_checks_from;
+  bit           pl_high;
+  int           pl_rise_cycle;
+  int           pl_events;
+  int           core_resets;
+  int           fabric_resets;
+  bit           measuring;
+  int           window_responses;
+  int           window_stall_cycles;
+  int           reset_handshake_checks;
+  int           latency_checks;
+  int           register_checks;
+  int           idle_cycles_checked;
+
+  initial begin
+    clk = 1'b0;
+    hclk = 1'b0;
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    cycle = 0;
+    west0_valid = 1'b0;
+    west1_valid = 1'b0;
+    west0_data = '0;
+    west1_data = '0;
+    rsp0_ready = 1'b1;
+    rsp1_ready = 1'b1;
+    pl_fail = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    traffic_mode = TRAFFIC_OFF;
+    traffic_percent = 100;
+    add_percent = 40;
+    swap_percent = 30;
+    malformed_percent = 0;
+    next_tag0 = 16'h0000;
+    next_tag1 = 16'h8000;
+    rsp_ready_percent0 = 100;
+    rsp_ready_percent1 = 100;
+    judge = 0;
+    errors = 0;
+    first_error_cycle = -1;
+    accepts0 = 0;
+    accepts1 = 0;
+    responses0 = 0;
+    responses1 = 0;
+    last_progress_cycle = 0;
+    rsp_waiting0 = 0;
+    rsp_waiting1 = 0;
+    first_valid0 = 0;
+    first_valid1 = 0;
+    hold_checks_from = 0;
+    pl_high = 0;
+    pl_rise_cycle = -1000;
+    pl_events = 0;
+    core_resets = 0;
+    fabric_resets = 0;
+    measuring = 0;
+    window_responses = 0;
+    window_stall_cycles = 0;
+    reset_handshake_checks = 0;
+    latency_checks = 0;
+    register_checks = 0;
+    idle_cycles_checked = 0;
+  end
+
+  // CLOCK GENERATION
+  // The core period comes from the command line. It is split into whole
+  // picoseconds, so that 0.909 ns stays 0.909 ns and not 0.910 ns.
+  initial begin
+    real period_ns;
+    int  period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.909;
+    end
+    period_ps = int'(period_ns * 1000.0 + 0.5);
+    clk_high = realtime'(period_ps / 2) / 1000.0;
+    clk_low = realtime'(period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(clk_low) clk = 1'b1;
+      #(clk_high) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever begin
+      #(HCLK_PERIOD / 2) hclk = ~hclk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // ERROR HANDLING
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + model.errors + memory.errors + ahb.errors;
+  endfunction
+
+  task automatic fail_now(string message);
+    fail(message);
+    report_counts();
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  always @(negedge clk) begin
+    if (total_errors() != 0) begin
+      if (first_error_cycle < 0) begin
+        first_error_cycle = cycle;
+      end
+      if (total_errors() >= ERROR_LIMIT || cycle > first_error_cycle + 20) begin
+        report_counts();
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  // WATCHDOGS
+  always @(negedge clk) begin
+    if (cycle > cycle_limit) begin
+      fail_now($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+    end
+    // A replay of answered entries sends no response, so memory traffic also
+    // counts as progress.
+    if (judge && cycle % 64 == 0 && cycle - last_progress_cycle > STALL_LIMIT
+        && cycle - memory.last_activity_cycle > STALL_LIMIT && model.outstanding() != 0) begin
+      model.report_outstanding();
+      fail_now($sformatf("no request accepted or answered and no memory transfer for %0d cycles", STALL_LIMIT));
+    end
+  end
+
+  // REQUEST GENERATION
+  function automatic logic [255:0] make_request(bit port);
+    line_addr_t  line;
+    word_addr_t  word;
+    logic [1:0]  op;
+    word_t       operand;
+    word_t       compare;
+    logic [43:0] byte_addr;
+    logic [15:0] rtag;
+    int          pick;
+
+    line = working_lines[$urandom_range(working_lines.size() - 1)];
+    word = word_of(line, $urandom_range(3));
+    pick = $urandom_range(99);
+    op = pick < add_percent ? OP_FETCH_ADD : pick < add_percent + swap_percent ? OP_SWAP : OP_COMPARE_SWAP;
+    operand = {$urandom, $urandom};
+    if (op == OP_FETCH_ADD && $urandom_range(1) == 0) begin
+      operand = 64'($urandom_range(255));
+    end
+    compare = $urandom_range(1) == 0 ? model.head_value(word) : {$urandom, $urandom};
+    byte_addr = byte_address(word);
+    if ($urandom_range(99) < malformed_percent) begin
+      if ($urandom_range(1) == 0) begin
+        op = 2'd3;
+      end else begin
+        byte_addr[2:0] = 3'($urandom_range(1, 7));
+      end
+    end
+    rtag = port ? next_tag1 : next_tag0;
+    if (port) begin
+      next_tag1 = next_tag1 + 16'd1;
+    end else begin
+      next_tag0 = next_tag0 + 16'd1;
+    end
+    return request_word(op, rtag, byte_addr, operand, compare);
+  endfunction
+
+  function automatic bit traffic_slot(bit port);
+    if (working_lines.size() == 0) begin
+      return 0;
+    end
+    case (traffic_mode)
+      TRAFFIC_EVERY_CYCLE: return 1;
+      TRAFFIC_QUARTER:     return (cycle % 4) == (port ? 2 : 0);
+      TRAFFIC_RANDOM:      return $urandom_range(99) < traffic_percent;
+      default:             return 0;
+    endcase
+  endfunction
+
+  // WEST, EAST AND RESET MONITORS
+  always @(posedge clk) begin
+    bit take0;
+    bit take1;
+    bit done0;
+    bit done1;
+    bit hold_checks;
+
+    take0 = judge && west0_valid && west0_ready;
+    take1 = judge && west1_valid && west1_ready;
+    done0 = judge && rsp0_valid && rsp0_ready;
+    done1 = judge && rsp1_valid && rsp1_ready;
+    hold_checks = judge && rst_n && !pl_high && !memory.expect_discard && cycle >= hold_checks_from;
+
+    // NO TRANSFER IN RESET
+    if (judge && !rst_n) begin
+      reset_handshake_checks++;
+      if (take0 || take1) begin
+        fail("west handshake completed while rst_n is low");
+      end
+      if (done0 || done1) begin
+        fail("east response handshake completed while rst_n is low");
+      end
+    end
+    if ((take0 || take1) && pl_high && cycle > pl_rise_cycle + POWER_LOSS_GRACE) begin
+      fail("west handshake completed while pl_fail is high");
+    end
+    if ((take0 || take1) && memory.too_early()) begin
+      fail("west handshake completed before the discard that follows a reset or power loss");
+    end
+
+    // ACCEPTED REQUESTS, WEST0 FIRST
+    if (take0) begin
+      model.accept(0, west0_data);
+      accepts0++;
+      last_progress_cycle = cycle;
+    end
+    if (take1) begin
+      model.accept(1, west1_data);
+      accepts1++;
+      last_progress_cycle = cycle;
+    end
+
+    // RESPONSES
+    if (hold_checks && rsp_waiting0 && (!rsp0_valid || rsp0_data != rsp_held0)) begin
+      fail("east port 0 response withdrawn or changed before it was taken");
+    end
+    if (hold_checks && rsp_waiting1 && (!rsp1_valid || rsp1_data != rsp_held1)) begin
+      fail("east port 1 response withdrawn or changed before it was taken");
+    end
+    if (judge && rsp0_valid && !rsp_waiting0) begin
+      first_valid0 = cycle;
+    end
+    if (judge && rsp1_valid && !rsp_waiting1) begin
+      first_valid1 = cycle;
+    end
+    if (done0) begin
+      model.check_response(0, rsp0_data, first_valid0);
+      responses0++;
+      last_progress_cycle = cycle;
+    end
+    if (done1) begin
+      model.check_response(1, rsp1_data, first_valid1);
+      responses1++;
+      last_progress_cycle = cycle;
+    end
+    rsp_waiting0 = judge && rsp0_valid && !rsp0_ready;
+    rsp_waiting1 = judge && rsp1_valid && !rsp1_ready;
+    rsp_held0 = rsp0_data;
+    rsp_held1 = rsp1_data;
+
+    // THROUGHPUT WINDOW
+    if (measuring) begin
+      window_responses += int'(done0) + int'(done1);
+      if ((west0_valid && !west0_ready) || (west1_valid && !west1_ready)) begin
+        window_stall_cycles++;
+      end
+    end
+
+    // NEXT WEST TRANSFERS
+    // A valid stays up, with its data, until it is taken.
+    if (!west0_valid || take0) begin
+      if (west_queue0.size() != 0) begin
+        west0_valid <= 1'b1;
+        west0_data <= west_queue0.pop_front();
+      end else if (traffic_slot(0)) begin
+        west0_valid <= 1'b1;
+        west0_data <= make_request(0);
+      end else begin
+        west0_valid <= 1'b0;
+      end
+    end
+    if (!west1_valid || take1) begin
+      if (west_queue1.size() != 0) begin
+        west1_valid <= 1'b1;
+        west1_data <= west_queue1.pop_front();
+      end else if (traffic_slot(1)) begin
+        west1_valid <= 1'b1;
+        west1_data <= make_request(1);
+      end else begin
+        west1_valid <= 1'b0;
+      end
+    end
+
+    rsp0_ready <= $urandom_range(99) < rsp_ready_percent0;
+    rsp1_ready <= $urandom_range(99) < rsp_ready_percent1;
+  end
+
+  // Every handshake output is forced low by the core reset itself
+  always @(negedge clk) begin
+    if (judge && !rst_n) begin
+      if (west0_ready || west1_ready || rsp0_valid || rsp1_valid || mem_rd_valid || mem_wr_valid) begin
+        fail($sformatf("handshake output high while rst_n is low: ready %b%b rsp %b%b rd %b wr %b",
+                       west1_ready, west0_ready, rsp1_valid, rsp0_valid, mem_rd_valid, mem_wr_valid));
+      end
+    end
+  end
+
+  // The control port holds off transfers while its own reset is asserted
+  always @(negedge hclk) begin
+    if (judge && !hresetn && (ahb_readyout || ahb_irq)) begin
+      fail($sformatf("ahb_readyout %b ahb_irq %b while hresetn is low, both must be low", ahb_readyout, ahb_irq));
+    end
+  end
+
+  // DURABLE IMAGE AT EVERY ACKNOWLEDGE
+  always @(negedge clk) begin
+    if (memory.ack_now && memory.ack_check) begin
+      void'(model.check_durable(memory.durable_image,
+                                $sformatf("acknowledge of epoch %0d", memory.mem_durable_epoch)));
+    end
+  end
+
+  // BASIC STEPS
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic send(bit port, logic [1:0] op, word_addr_t word, word_t operand, word_t compare);
+    logic [255:0] data;
+    if (port) begin
+      data = request_word(op, next_tag1, byte_address(word), operand, compare);
+      next_tag1 = next_tag1 + 16'd1;
+      west_queue1.push_back(data);
+    end else begin
+      data = request_word(op, next_tag0, byte_address(word), operand, compare);
+      next_tag0 = next_tag0 + 16'd1;
+      west_queue0.push_back(data);
+    end
+  endtask
+
+  task automatic send_raw(bit port, logic [1:0] op, logic [43:0] byte_addr);
+    logic [255:0] data;
+    if (port) begin
+      data = request_word(op, next_tag1, byte_addr, 64'd1, 64'd0);
+      next_tag1 = next_tag1 + 16'd1;
+      west_queue1.push_back(data);
+    end else begin
+      data = request_word(op, next_tag0, byte_addr, 64'd1, 64'd0);
+      next_tag0 = next_tag0 + 16'd1;
+      west_queue0.push_back(data);
+    end
+  endtask
+
+  task automatic wait_answered(int limit);
+    int start;
+    start = cycle;
+    while (west_queue0.size() != 0 || west_queue1.size() != 0 || west0_valid || west1_valid
+           || model.outstanding() != 0) begin
+      if (cycle - start > limit) begin
+        model.report_outstanding();
+        fail_now($sformatf("requests not answered within %0d cycles", limit));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic stop_traffic();
+    traffic_mode = TRAFFIC_OFF;
+  endtask
+
+  task automatic wait_open(int limit);
+    int start;
+    start = cycle;
+    while (!(west0_ready && west1_ready)) begin
+      if (cycle - start > limit) begin
+        fail_now($sformatf("west ports not open within %0d cycles", limit));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic set_working_set(line_addr_t first, int count);
+    working_lines.delete();
+    for (int i = 0; i < count; i++) begin
+      working_lines.push_back(first + line_addr_t'(i));
+    end
+  endtask
+
+  task automatic add_conflict_set(int first_index, int indexes, int first_tag, int tags);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int i = 0; i < indexes; i++) begin
+        for (int t = 0; t < tags; t++) begin
+          working_lines.push_back(make_line(b, first_index + i, first_tag + t));
+        end
+      end
+    end
+  endtask
+
+  // CONTROL PORT
+  task automatic write_register(logic [11:0] address, logic [31:0] value);
+    ahb.write_register(address, value);
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] value);
+    ahb.read_register(address, value);
+  endtask
+
+  task automatic wait_command_delivered();
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      tries++;
+      if (tries > 200) begin
+        fail_now("a command written to CONTROL stays pending");
+      end
+    end while (status[STATUS_COMMAND_PENDING]);
+  endtask
+
+  task automatic command(int bit_number, logic [31:0] extra);
+    write_register(REG_CONTROL, (32'd1 << bit_number) | extra);
+    wait_command_delivered();
+  endtask
+
+  task automatic set_epoch_interval(int interval);
+    logic [31:0] value;
+    write_register(REG_EPOCH_INTERVAL, 32'(interval));
+    read_register(REG_EPOCH_INTERVAL, value);
+    register_checks++;
+    if (value[15:0] != 16'(interval)) begin
+      fail($sformatf("EPOCH_INTERVAL reads %0d after writing %0d", value[15:0], interval));
+    end
+  endtask
+
+  task automatic force_close();
+    command(CONTROL_CLOSE, 0);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_register(REG_STATUS, status);
+  endtask
+
+  // DURABILITY
+  task automatic wait_all_durable(int limit);
+    int start;
+    start = cycle;
+    force_close();
+    while (!model.all_durable()) begin
+      if (cycle - start > limit) begin
+        logic [31:0] status;
+        read_status(status);
+        model.report_not_durable();
+        fail_now($sformatf("sequence %0d of %0d durable after %0d cycles, open epoch %0d, durable epoch %0d",
+                           model.prefix, model.history.size(), limit, status[STATUS_OPEN_EPOCH_LSB +: 8],
+                           status[STATUS_DURABLE_EPOCH_LSB +: 8]));
+      end
+      if ((cycle - start) % 400 == 399) begin
+        force_close();
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // RESETS
+  // A core reset cuts off every request in flight. The memory's durable image,
+  // with every write that already has its barrier, is the new base.
+  task automatic core_reset_begin(realtime phase);
+    int waiting;
+    @(posedge clk);
+    #(phase);
+    rst_n = 1'b0;
+    core_resets++;
+    memory.suspend_hold_checks = 1;
+    model.core_reset();
+    waiting = memory.pending_barriers();
+    for (int k = 1; k <= waiting; k++) begin
+      void'(model.check_durable(memory.image_after_barriers(k), $sformatf("core reset, barrier %0d", k)));
+    end
+    model.rebase(memory.image_after_barriers(waiting));
+    memory.engine_reset();
+  endtask
+
+  task automatic core_reset_end(realtime phase);
+    #(phase);
+    rst_n = 1'b1;
+    hold_checks_from = cycle + 2;
+    memory.suspend_hold_checks = pl_high;
+  endtask
+
+  task automatic core_reset(int length, realtime phase);
+    core_reset_begin(phase);
+    repeat (length) @(posedge clk);
+    core_reset_end(phase);
+  endtask
+
+  task automatic fabric_reset(int length, realtime phase);
+    @(posedge hclk);
+    #(phase);
+    hresetn = 1'b0;
+    fabric_resets++;
+    repeat (length) @(posedge hclk);
+    #(phase);
+    hresetn = 1'b1;
+  endtask
+
+  // The address phase is put on the bus in the last cycle of the reset, so
+  // that it stands at the first hclk edge after hresetn rises.
+  task automatic fabric_reset_first_access(int length, realtime phase, bit write, logic [11:0] address,
+                                           logic [31:0] write_data, output logic [31:0] read_data,
+                                           output bit okay, output bit completed);
+    @(posedge hclk);
+    #(phase);
+    hresetn = 1'b0;
+    fabric_resets++;
+    repeat (length - 1) @(posedge hclk);
+    ahb.launch_in_reset = 1;
+    fork
+      ahb.transfer(write, address, write_data, read_data, okay, completed);
+      begin
+        @(posedge hclk);
+        #(phase);
+        hresetn = 1'b1;
+      end
+    join
+    ahb.launch_in_reset = 0;
+  endtask
+
+  // POWER LOSS
+  // The engine sees pl_fail after its synchronizer, about three cycles after
+  // the pin rises. skew places the memory's own power-loss instant before or
+  // after that, but always while pl_fail is high.
+  task automatic power_loss(int hold, int skew);
+    int instant;
+    @(posedge clk);
+    #(0.3);
+    pl_fail = 1'b1;
+    pl_high = 1;
+    pl_rise_cycle = cycle;
+    pl_events++;
+    instant = skew < -2 ? 1 : 3 + skew;
+    if (hold < instant + 1) begin
+      hold = instant + 1;
+    end
+    memory.power_loss_cycle = cycle + instant;
+    model.power_loss(cycle);
+    memory.suspend_hold_checks = 1;
+    memory.engine_power_loss();
+    wait_cycles(hold);
+    #(0.2);
+    pl_fail = 1'b0;
+    pl_high = 0;
+    memory.suspend_hold_checks = !rst_n;
+  endtask
+
+  task automatic wait_accepting(int limit);
+    int start;
+    int accepted_earlier;
+    start = cycle;
+    accepted_earlier = model.accepted;
+    while (model.accepted == accepted_earlier) begin
+      if (cycle - start > limit) begin
+        fail_now($sformatf("no request accepted within %0d cycles of recovery", limit));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // START AND END OF A RUN
+  // The run starts from whatever state the flops hold, so nothing is judged
+  // until both resets have been asserted.
+  task automatic start_run();
+    wait_cycles(3);
+    #(0.21);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    @(posedge clk);
+    judge = 1;
+    memory.judge = 1;
+    memory.engine_reset();
+    model.rebase(memory.durable_image);
+    repeat (FABRIC_RESET_CYCLES) @(posedge hclk);
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    #(0.3);
+    rst_n = 1'b1;
+    #(0.4);
+    hresetn = 1'b1;
+    hold_checks_from = cycle + 2;
+    memory.suspend_hold_checks = 0;
+    wait_open(1500);
+  endtask
+
+  task automatic report_counts();
+    $display("checked: %0d responses (%0d values, %0d BAD_REQUEST, %0d REPLAYED, %0d DATA_ERROR)",
+             model.responses_checked, model.values_checked, model.bad_requests_checked,
+             model.replayed_checked, model.data_errors_checked);
+    $display("checked: %0d durable images over %0d words, sequence %0d of %0d durable",
+             model.epochs_checked, model.durable_words_checked, model.prefix, model.history.size());
+    $display("traffic: %0d accepted, %0d malformed, %0d on west0, %0d on west1, %0d lost to core resets",
+             model.accepted, model.malformed, accepts0, accepts1, model.lost_to_reset);
+    $display("responses: %0d on rsp0, %0d on rsp1", responses0, responses1);
+    $display("memory: %0d fills, %0d writes, %0d dropped, %0d barriers, %0d cancelled, %0d discards, %0d acknowledges",
+             memory.fills_accepted, memory.writes_accepted, memory.writes_dropped, memory.barriers_accepted,
+             memory.barriers_cancelled, memory.discards_accepted, memory.acks_sent);
+    $display("events: %0d power losses, %0d core resets, %0d fabric resets, %0d AHB transfers, %0d aborted",
+             pl_events, core_resets, fabric_resets, ahb.transfers, ahb.aborted);
+    $display("checks: %0d reset cycles, %0d latencies (max %0d), %0d register values, %0d idle cycles",
+             reset_handshake_checks, latency_checks, model.latency_max, register_checks, idle_cycles_checked);
+    $display("cycles: %0d", cycle);
+  endtask
+
+  task automatic finish_run(int durable_limit);
+    stop_traffic();
+    wait_answered(15000);
+    wait_all_durable(durable_limit);
+    wait_cycles(10);
+    if (model.responses_checked == 0 || model.values_checked == 0 || model.epochs_checked == 0) begin
+      fail("the run checked no response value or no durable image");
+    end
+    report_counts();
+    if (total_errors() != 0) begin
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // TEST HELPERS
+  localparam line_addr_t WORKING_SET_FIRST = 39'h400;
+
+  // The log keeps a reserve for requests still in the intakes, two ports of
+  // three entries each, so it counts as full with that many free.
+  localparam int LOG_FULL_FREE = 8;
+
+  task automatic wait_until_count(ref int counter, input int target, input int limit, input string what);
+    int start;
+    start = cycle;
+    while (counter < target) begin
+      if (cycle - start > limit) begin
+        fail_now($sformatf("%s did not happen within %0d cycles", what, limit));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_recovered(int limit);
+    wait_cycles(POWER_LOSS_GRACE + 4);
+    wait_accepting(limit);
+  endtask
+
+  // Status reaches the fabric side through the crossing a few cycles late,
+  // so the count is read again until it shows the events.
+  task automatic check_error_counts(int byte_index, int at_least, string what);
+    logic [31:0] counts;
+    int          tries;
+    tries = 0;
+    do begin
+      read_register(REG_ECC_ERRORS, counts);
+      tries++;
+    end while (int'(counts[8*byte_index +: 8]) < at_least && tries < 20);
+    register_checks++;
+    if (int'(counts[8*byte_index +: 8]) < at_least) begin
+      fail($sformatf("ECC_ERRORS %s count is %0d, at least %0d expected (register %h)",
+                     what, counts[8*byte_index +: 8], at_least, counts));
+    end
+  endtask
+
+  function automatic int barriers_since(int from_cycle);
+    int count;
+    count = 0;
+    foreach (memory.barrier_cycles[i]) begin
+      if (memory.barrier_cycles[i] >= from_cycle) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Closes in a window of steady traffic show which interval the core uses
+  task automatic check_close_rate(int window, int at_least, int at_most, string what);
+    int start;
+    int closes;
+    start = cycle;
+    wait_cycles(window);
+    closes = barriers_since(start);
+    register_checks++;
+    if (closes < at_least || closes > at_most) begin
+      fail($sformatf("%s: %0d barriers in %0d cycles, %0d to %0d expected", what, closes, window,
+                     at_least, at_most));
+    end
+  endtask
+
+  // FULL LOAD
+  task automatic test_workload();
+    int          window;
+    int          start;
+    int          log_free_min;
+    int          figure;
+    logic [31:0] value;
+
+    if (!$value$plusargs("window=%d", window)) begin
+      window = 2000;
+    end
+    set_working_set(WORKING_SET_FIRST, 64);
+    traffic_mode = TRAFFIC_EVERY_CYCLE;
+    wait_cycles(500);
+
+    log_free_min = LOG_DEPTH;
+    window_responses = 0;
+    window_stall_cycles = 0;
+    start = cycle;
+    measuring = 1;
+    fork
+      while (measuring) begin
+        read_register(REG_LOG_FREE, value);
+        if (measuring && int'(value) < log_free_min) begin
+          log_free_min = int'(value);
+        end
+      end
+    join_none
+    wait_cycles(window);
+    measuring = 0;
+
+    figure = (window_responses * 1000 + window / 2) / window;
+    $display("FIGURE atomics_per_kcycle %0d", figure);
+    $display("workload: %0d responses in %0d cycles from cycle %0d, %0d stall cycles, log peak %0d of %0d",
+             window_responses, window, start, window_stall_cycles, LOG_DEPTH - log_free_min, LOG_DEPTH);
+    finish_run(3000);
+  endtask
+
+  // QUARTER LOAD
+  task automatic test_quarter();
+    set_working_set(WORKING_SET_FIRST, 64);
+    traffic_mode = TRAFFIC_QUARTER;
+    wait_cycles(2400);
+    if (model.epochs_checked < 10) begin
+      fail($sformatf("quarter load: only %0d durable images checked", model.epochs_checked));
+    end
+    finish_run(3000);
+  endtask
+
+  // IDLE
+  task automatic test_idle();
+    int idle_length;
+    set_working_set(WORKING_SET_FIRST, 64);
+    traffic_mode = TRAFFIC_EVERY_CYCLE;
+    wait_cycles(400);
+    stop_traffic();
+    wait_answered(2000);
+    wait_all_durable(2000);
+    wait_cycles(30);
+
+    // NOTHING MOVES
+    idle_length = 2500;
+    $display("idle: from %0t to %0t", $realtime, $realtime + idle_length * (clk_high + clk_low));
+    repeat (idle_length) begin
+      @(posedge clk);
+      idle_cycles_checked++;
+      if (rsp0_valid || rsp1_valid || mem_rd_valid || mem_wr_valid) begin
+        fail("an output valid rose in an idle cycle");
+      end
+      if (!west0_ready || !west1_ready) begin
+        fail("a west port closed while idle");
+      end
+    end
+
+    // WAKE UP
+    traffic_mode = TRAFFIC_QUARTER;
+    wait_cycles(300);
+    finish_run(3000);
+  endtask
+
+  // BANK HAZARDS
+  task automatic test_hazards();
+    line_addr_t a;
+    line_addr_t b;
+    line_addr_t c;
+    line_addr_t line;
+    word_addr_t word;
+    int         fill_latency;
+    logic [1:0] op;
+
+    fill_latency = memory.fill_latency;
+    set_epoch_interval(60000);
+    a = make_line(2, 7, 1);
+    b = make_line(2, 7, 2);
+    c = make_line(2, 7, 3);
+
+    // WARM LINES
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      send(bank[0], OP_FETCH_ADD, word_of(make_line(bank, 9, 1), 0), 64'd1, '0);
+    end
+    send(0, OP_FETCH_ADD, word_of(a, 0), 64'd1, '0);
+    wait_answered(1000);
+
+    // UNCONTENDED HIT LATENCY
+    for (int i = 0; i < 16; i++) begin
+      line = i < NUM_BANKS ? make_line(i, 9, 1) : a;
+      word = word_of(line, i % 4);
+      op = 2'(i % 3);
+      send(i[0], op, word, {$urandom, $urandom}, i[1] ? model.head_value(word) : ~model.head_value(word));
+      wait_answered(300);
+      latency_checks++;
+      if (model.latency_last > HIT_LATENCY_MAX) begin
+        fail($sformatf("hit on word %h took %0d cycles from west handshake to east valid, at most %0d",
+                       word, model.latency_last, HIT_LATENCY_MAX));
+      end
+    end
+
+    // SAME WORD BACK TO BACK
+    word = word_of(a, 1);
+    for (int i = 0; i < 6; i++) begin
+      send(0, OP_FETCH_ADD, word, 64'(i + 1), '0);
+      send(1, i % 3 == 2 ? OP_COMPARE_SWAP : OP_FETCH_ADD, word, 64'(100 + i), 64'(i));
+    end
+    send(0, OP_SWAP, word, 64'h1234, '0);
+    send(0, OP_COMPARE_SWAP, word, 64'h5678, 64'h1234);
+    send(0, OP_COMPARE_SWAP, word, 64'h9abc, 64'h1234);
+    send(0, OP_FETCH_ADD, word, 64'hffff_ffff_ffff_ffff, '0);
+    wait_answered(1000);
+
+    // TWO TAGS ON ONE INDEX BACK TO BACK
+    send(0, OP_FETCH_ADD, word_of(b, 0), 64'd5, '0);
+    send(0, OP_FETCH_ADD, word_of(a, 0), 64'd6, '0);
+    send(1, OP_FETCH_ADD, word_of(b, 1), 64'd7, '0);
+    send(1, OP_SWAP, word_of(c, 2), 64'd8, '0);
+    send(0, OP_FETCH_ADD, word_of(a, 3), 64'd9, '0);
+    send(1, OP_FETCH_ADD, word_of(b, 0), 64'd10, '0);
+    send(0, OP_COMPARE_SWAP, word_of(c, 2), 64'd11, 64'd8);
+    wait_answered(2000);
+
+    // TWO TAGS DURING A FILL
+    memory.fill_latency = 120;
+    send(0, OP_FETCH_ADD, word_of(c, 0), 64'd1, '0);
+    wait_cycles(25);
+    send(0, OP_FETCH_ADD, word_of(a, 0), 64'd2, '0);
+    send(1, OP_FETCH_ADD, word_of(c, 1), 64'd3, '0);
+    wait_cycles(3);
+    send(0, OP_FETCH_ADD, word_of(b, 2), 64'd4, '0);
+    send(1, OP_FETCH_ADD, word_of(make_line(2, 9, 1), 1), 64'd5, '0);
+    send(1, OP_FETCH_ADD, word_of(c, 0), 64'd6, '0);
+    wait_answered(2000);
+    memory.fill_latency = fill_latency;
+
+    // CLEAN AND DIRTY VICTIMS
+    wait_all_durable(3000);
+    send(0, OP_FETCH_ADD, word_of(a, 1), 64'd1, '0);
+    wait_answered(1000);
+    send(1, OP_FETCH_ADD, word_of(b, 1), 64'd1, '0);
+    wait_answered(1000);
+
+    // FILL AGAINST A WRITE-BACK OF THE SAME LINE
+    // With the write channel stopped, b's dirty victim waits in the bank or
+    // the memory port, so the fill of b must wait for it.
+    memory.wr_hold = 1;
+    send(0, OP_FETCH_ADD, word_of(a, 2), 64'd11, '0);
+    wait_answered(1000);
+    send(0, OP_FETCH_ADD, word_of(b, 2), 64'd12, '0);
+    wait_cycles(150);
+    if (model.outstanding() == 0) begin
+      fail("an atomic on a line whose write-back cannot leave was answered before the write-back");
+    end
+    memory.wr_hold = 0;
+    wait_answered(1000);
+    send(1, OP_FETCH_ADD, word_of(a, 2), 64'd13, '0);
+    send(1, OP_FETCH_ADD, word_of(b, 2), 64'd14, '0);
+    wait_answered(1000);
+
+    // FULL MISS BUFFER AND QUEUE
+    memory.fill_latency = 100;
+    for (int i = 0; i < 7; i++) begin
+      send(i[0], OP_FETCH_ADD, word_of(make_line(5, 40 + i, 1), 0), 64'd1, '0);
+    end
+    for (int i = 0; i < 4; i++) begin
+      send(0, OP_SWAP, word_of(make_line(5, 40 + i, 1), 1), 64'(i), '0);
+      send(1, OP_FETCH_ADD, word_of(make_line(5, 40 + i, 2), 1), 64'(i), '0);
+    end
+    wait_answered(3000);
+    memory.fill_latency = fill_latency;
+
+    // MALFORMED REQUESTS
+    send_raw(0, 2'd3, byte_address(word_of(a, 0)));
+    send(0, OP_FETCH_ADD, word_of(a, 0), 64'd1, '0);
+    send_raw(1, OP_FETCH_ADD, byte_address(word_of(a, 0)) | 44'd4);
+    send_raw(1, OP_SWAP, byte_address(word_of(a, 0)) | 44'd1);
+    send(1, OP_FETCH_ADD, word_of(a, 0), 64'd2, '0);
+    send_raw(0, 2'd3, byte_address(word_of(a, 1)) | 44'd2);
+    send(0, OP_COMPARE_SWAP, word_of(a, 1), 64'd3, '0);
+    wait_answered(1000);
+    if (model.bad_requests_checked != 4) begin
+      fail($sformatf("%0d BAD_REQUEST responses, 4 expected", model.bad_requests_checked));
+    end
+    $display("hazards: %0d fills seen shortly after a write of the same line", memory.fills_after_recent_write);
+
+    set_epoch_interval(EPOCH_INTERVAL_RESET);
+    finish_run(3000);
+  endtask
+
+  // EPOCHS
+  task automatic test_epochs();
+    int          fill_latency;
+    int          barrier_latency;
+    int          target;
+    logic [31:0] status;
+    logic [7:0]  first_epoch;
+
+    fill_latency = memory.fill_latency;
+    barrier_latency = memory.barrier_latency;
+    set_epoch_interval(60000);
+
+    // CLOSE WHILE MISSES ARE PARKED
+    memory.fill_latency = 200;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      send(bank[0], OP_FETCH_ADD, word_of(make_line(bank, 30, 1), bank % 4), 64'(bank + 1), '0);
+    end
+    wait_cycles(20);
+    force_close();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      send(bank[0], OP_FETCH_ADD, word_of(make_line(bank, 31, 1), 0), 64'd1, '0);
+      send(!bank[0], OP_SWAP, word_of(make_line(bank, 30, 1), (bank + 1) % 4), 64'(bank), '0);
+    end
+    target = memory.acks_sent + 1;
+    wait_until_count(memory.acks_sent, target, 1500, "acknowledge of the epoch closed over parked misses");
+    wait_answered(1500);
+    target = memory.barriers_accepted + 1;
+    force_close();
+    wait_until_count(memory.barriers_accepted, target, 1500, "barrier of the following epoch");
+    wait_cycles(10);
+    power_loss(30, pl_skew);
+    memory.fill_latency = fill_latency;
+    send(0, OP_FETCH_ADD, word_of(make_line(1, 30, 1), 0), 64'd1, '0);
+    wait_recovered(3000);
+    wait_answered(1500);
+
+    // COPY ON WRITE
+    set_working_set(WORKING_SET_FIRST, 64);
+    traffic_mode = TRAFFIC_EVERY_CYCLE;
+    wait_cycles(150);
+    force_close();
+    wait_cycles(60);
+    force_close();
+    wait_cycles(60);
+    stop_traffic();
+    wait_answered(2000);
+
+    // ATOMICS STAMPED JUST BEFORE A CLOSE
+    working_lines.delete();
+    working_lines.push_back(make_line(3, 50, 1));
+    traffic_mode = TRAFFIC_EVERY_CYCLE;
+    for (int k = 0; k < 6; k++) begin
+      wait_cycles(3 * k + 5);
+      force_close();
+    end
+    stop_traffic();
+    wait_answered(2000);
+
+    // FOUR CLOSED EPOCHS WAIT FOR THEIR ACKNOWLEDGE
+    memory.barrier_latency = 400;
+    set_working_set(WORKING_SET_FIRST, 64);
+    traffic_mode = TRAFFIC_RANDOM;
+    traffic_percent = 20;
+    for (int k = 0; k < 7; k++) begin
+      wait_cycles(25);
+      force_close();
+    end
+    stop_traffic();
+    wait_answered(2000);
+    memory.barrier_latency = barrier_latency;
+    wait_all_durable(4000);
+    $display("epochs: at most %0d barriers waited at once", memory.barriers_max_pending);
+
+    // EPOCH NUMBERS WRAP IN THE TAGS
+    read_status(status);
+    first_epoch = status[STATUS_OPEN_EPOCH_LSB +: 8];
+    memory.barrier_latency = 12;
+    set_epoch_interval(6);
+    set_working_set(WORKING_SET_FIRST, 16);
+    traffic_mode = TRAFFIC_RANDOM;
+    traffic_percent = 25;
+    wait_cycles(900);
+    stop_traffic();
+    wait_answered(2000);
+    memory.barrier_latency = barrier_latency;
+    set_epoch_interval(EPOCH_INTERVAL_RESET);
+    read_status(status);
+    register_checks++;
+    $display("epochs: open epoch went from %0d to %0d", first_epoch, status[STATUS_OPEN_EPOCH_LSB +: 8]);
+    if (8'(status[STATUS_OPEN_EPOCH_LSB +: 8] - first_epoch) < 8'd16) begin
+      fail($sformatf("open epoch went from %0d to %0d, at least 16 closes expected",
+                     first_epoch, status[STATUS_OPEN_EPOCH_LSB +: 8]));
+    end
+    finish_run(3000);
+  endtask
+
+  // POWER LOSS
+  task automatic test_powerloss();
+    int target;
+    int offsets[5];
+    int skews[5];
+
+    offsets = '{-3, -1, 0, 1, 3};
+    skews = '{0, 2, -2, 1, -1};
+    set_working_set(WORKING_SET_FIRST, 64);
+    traffic_mode = TRAFFIC_RANDOM;
+    traffic_percent = 60;
+    wait_cycles(250);
+
+    // MID-FLUSH
+    target = memory.barriers_accepted + 1;
+    wait_until_count(memory.barriers_accepted, target, 400, "first barrier");
+    target = memory.writes_accepted + 3;
+    wait_until_count(memory.writes_accepted, target, 400, "writes of the next flush");
+    power_loss(40, pl_skew);
+    wait_recovered(3000);
+    wait_cycles(150);
+
+    // BETWEEN BARRIER AND ACKNOWLEDGE
+    target = memory.barriers_accepted + 1;
+    wait_until_count(memory.barriers_accepted, target, 400, "barrier");
+    wait_cycles(20);
+    power_loss(30, -2);
+    wait_recovered(3000);
+    wait_cycles(150);
+
+    // ACKNOWLEDGE RACING THE POWER LOSS
+    for (int k = 0; k < 5; k++) begin
+      target = memory.barriers_accepted + 1;
+      wait_until_count(memory.barriers_accepted, target, 400, "barrier");
+      wait_cycles(memory.barrier_latency - 4 - skews[k] + offsets[k]);
+      power_loss(25, skews[k]);
+      wait_recovered(3000);
+      wait_cycles(120);
+    end
+
+    // DURING TAG INVALIDATION
+    power_loss(20, 0);
+    wait_cycles(100);
+    power_loss(20, 1);
+    wait_recovered(3000);
+    wait_cycles(120);
+
+    // DURING REPLAY
+    rsp_ready_percent0 = 0;
+    rsp_ready_percent1 = 0;
+    wait_cycles(80);
+    power_loss(20, 0);
+    rsp_ready_percent0 = 100;
+    rsp_ready_percent1 = 100;
+    target = model.replayed_checked + 1;
+    wait_until_count(model.replayed_checked, target, 2000, "first REPLAYED response");
+    wait_cycles(2);
+    power_loss(15, -1);
+    wait_recovered(3000);
+    wait_cycles(200);
+    finish_run(4000);
+  endtask
+
+  // RESETS
+  task automatic check_interval(logic [31:0] value, bit okay, bit completed, int expected, string where);
+    register_checks++;
+    if (!completed || !okay) begin
+      fail($sformatf("%s: transfer completed %b okay %b", where, completed, okay));
+    end else if (value[15:0] != 16'(expected)) begin
+      fail($sformatf("%s: EPOCH_INTERVAL reads %0d, %0d expected", where, value[15:0], expected));
+    end
+  endtask
+
+  task automatic expect_error_response(bit write, logic [11:0] address, logic [2:0] size, string what);
+    logic [31:0] unused;
+    bit          okay;
+    bit          completed;
+    ahb.transfer_sized(write, address, size, 32'd77, unused, okay, completed);
+    register_checks++;
+    if (!completed || okay) begin
+      fail($sformatf("%s: completed %b with %s, ERROR expected", what, completed, okay ? "OKAY" : "ERROR"));
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit          okay;
+    bit          completed;
+    int          offsets[7];
+
+    set_working_set(WORKING_SET_FIRST, 64);
+
+    // CORE RESET ALONE IN MID-TRAFFIC
+    // The west valids stay up through the reset, so the first cycle after it
+    // already offers a request.
+    traffic_mode = TRAFFIC_EVERY_CYCLE;
+    wait_cycles(200);
+    core_reset(CORE_RESET_CYCLES, 0.35);
+    wait_accepting(1500);
+    wait_cycles(200);
+
+    // FABRIC RESET ALONE IN MID-TRAFFIC
+    // The close rate shows which interval the core uses. A small working set
+    // keeps each flush short, so that the rate follows the interval.
+    set_working_set(WORKING_SET_FIRST, 16);
+    traffic_mode = TRAFFIC_QUARTER;
+    set_epoch_interval(30);
+    check_close_rate(250, 5, 20, "interval 30");
+    fabric_reset_first_access(FABRIC_RESET_CYCLES, 0.6, 0, REG_EPOCH_INTERVAL, '0, value, okay, completed);
+    check_interval(value, okay, completed, EPOCH_INTERVAL_RESET, "read at the first edge after a fabric reset");
+    wait_cycles(100);
+    check_close_rate(350, 1, 5, "interval 100 after a fabric reset");
+
+    // BOTH RESETS TOGETHER
+    set_working_set(WORKING_SET_FIRST, 64);
+    traffic_mode = TRAFFIC_EVERY_CYCLE;
+    set_epoch_interval(30);
+    fork
+      core_reset(CORE_RESET_CYCLES, 0.15);
+      fabric_reset(FABRIC_RESET_CYCLES, 0.15);
+    join
+    read_register(REG_EPOCH_INTERVAL, value);
+    check_interval(value, 1, 1, EPOCH_INTERVAL_RESET, "after both resets");
+    wait_accepting(1500);
+    wait_cycles(100);
+
+    // FABRIC RESET IN EACH CYCLE OF AN AHB TRANSFER
+    for (int k = 0; k < 4; k++) begin
+      fork
+        ahb.transfer(1, REG_EPOCH_INTERVAL, 32'd55, unused, okay, completed);
+        begin
+          repeat (k) @(posedge hclk);
+          fabric_reset_first_access(FABRIC_RESET_CYCLES, 0.3 + 0.6 * k, 1, REG_EPOCH_INTERVAL, 32'(60 + k),
+                                    value, okay, completed);
+        end
+      join
+      read_register(REG_EPOCH_INTERVAL, value);
+      check_interval(value, 1, 1, 60 + k, $sformatf("after a write at the first edge after a fabric reset %0d cycles into a transfer", k));
+    end
+    set_epoch_interval(EPOCH_INTERVAL_RESET);
+
+    // CORE RESET IN EACH CYCLE OF A CONFIGURATION CROSSING
+    set_working_set(WORKING_SET_FIRST, 16);
+    traffic_mode = TRAFFIC_QUARTER;
+    offsets = '{0, 1, 2, 3, 5, 8, 12};
+    for (int k = 0; k < 7; k++) begin
+      write_register(REG_EPOCH_INTERVAL, 32'(30 + 4 * (k % 2)));
+      wait_cycles(offsets[k]);
+      core_reset(CORE_RESET_CYCLES, 0.1 + 0.11 * k);
+      wait_accepting(1500);
+      wait_cycles(150);
+      check_close_rate(300, 6, 30, $sformatf("interval 30 after a core reset %0d cycles into its crossing",
+                                             offsets[k]));
+    end
+
+    // FABRIC RESET IN EACH CYCLE OF A CONFIGURATION CROSSING
+    for (int k = 0; k < 4; k++) begin
+      fork
+        write_register(REG_EPOCH_INTERVAL, 32'd30);
+        begin
+          repeat (k + 2) @(posedge hclk);
+          fabric_reset(FABRIC_RESET_CYCLES, 0.2 + 0.5 * k);
+        end
+      join
+      wait_cycles(60);
+      check_close_rate(350, 1, 5, $sformatf("interval 100 after a fabric reset %0d cycles into a crossing", k));
+    end
+
+    // CONTROL PORT DURING A CORE RESET
+    set_epoch_interval(45);
+    fork
+      core_reset(CORE_RESET_CYCLES, 0.5);
+      begin
+        // The fabric sees the core reset two or three hclk cycles late
+        wait_cycles(6);
+        read_status(value);
+        register_checks++;
+        if (!value[STATUS_CORE_IN_RESET] || value[23:0] != '0) begin
+          fail($sformatf("STATUS reads %h during a core reset, CORE_IN_RESET set and bits 23:0 zero expected",
+                         value));
+        end
+        expect_error_response(1, REG_CONTROL, 3'b010, "close command during a core reset");
+        read_register(REG_EPOCH_INTERVAL, value);
+        check_interval(value, 1, 1, 45, "read during a core reset");
+      end
+    join
+    wait_accepting(1500);
+    wait_cycles(150);
+    check_close_rate(300, 4, 20, "interval 45 after a core reset");
+
+    // CONTROL PORT ERRORS
+    read_register(REG_ID, value);
+    register_checks++;
+    if (value != ID_VALUE) begin
+      fail($sformatf("ID reads %h, %h expected", value, ID_VALUE));
+    end
+    write_register(REG_ID, 32'h0);
+    read_register(REG_ID, value);
+    if (value != ID_VALUE) begin
+      fail($sformatf("ID reads %h after a write, a read-only register ignores writes", value));
+    end
+    expect_error_response(1, REG_EPOCH_INTERVAL | 12'h2, 3'b010, "write to an unaligned address");
+    expect_error_response(1, 12'h100, 3'b010, "write to an unlisted address");
+    expect_error_response(0, 12'h7fc, 3'b010, "read of an unlisted address");
+    expect_error_response(0, REG_EPOCH_INTERVAL, 3'b000, "byte read");
+    expect_error_response(1, REG_EPOCH_INTERVAL, 3'b001, "halfword write");
+    read_register(REG_EPOCH_INTERVAL, value);
+    check_interval(value, 1, 1, 45, "after a refused halfword write");
+    set_epoch_interval(EPOCH_INTERVAL_RESET);
+    finish_run(3000);
+  endtask
+
+  // ECC
+  task automatic test_ecc();
+    line_addr_t  lines[4][NUM_BANKS];
+    logic [31:0] value;
+    word_addr_t  word;
+    logic [31:0] arm;
+
+    set_epoch_interval(60000);
+    for (int s = 0; s < 4; s++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        lines[s][bank] = make_line(bank, 60 + s, 1);
+        send(bank[0], OP_FETCH_ADD, word_of(lines[s][bank], 2), 64'd1, '0);
+      end
+    end
+    wait_answered(2000);
+    wait_all_durable(2000);
+    write_register(REG_ECC_ERRORS, 32'hffff_ffff);
+    read_register(REG_ECC_ERRORS, value);
+    register_checks++;
+    if (value != '0) begin
+      fail($sformatf("ECC_ERRORS reads %h after clearing", value));
+    end
+
+    // SINGLE ERRORS IN DATA AND CHECK BITS
+    // The armed error lands on word 0 of the next line written, which is the
+    // line of the word 1 atomic, and the word 0 atomic then reads it back.
+    for (int s = 0; s < 2; s++) begin
+      arm = s == 1 ? (32'd1 << CONTROL_ON_CHECK) : 32'd0;
+      wait_cycles(60);
+      read_register(REG_ECC_ERRORS, value);
+      command(CONTROL_ARM_BANK, arm);
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        send(0, OP_FETCH_ADD, word_of(lines[s][bank], 1), 64'd3, '0);
+        wait_answered(300);
+      end
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        send(1, OP_FETCH_ADD, word_of(lines[s][bank], 0), 64'd5, '0);
+        wait_answered(300);
+      end
+      check_error_counts(COUNT_BANK_CORRECTED, int'(value[8*COUNT_BANK_CORRECTED +: 8]) + 1,
+                         s == 1 ? "bank corrected after a single error in the check bits"
+                                : "bank corrected after a single error in the data");
+    end
+    read_register(REG_ECC_ERRORS, value);
+    if (value[8*COUNT_BANK_UNCORRECTABLE +: 8] != 8'd0) begin
+      fail($sformatf("single errors counted as uncorrectable, ECC_ERRORS %h", value));
+    end
+
+    // DOUBLE ERRORS IN DATA AND CHECK BITS
+    for (int s = 2; s < 4; s++) begin
+      int    data_errors;
+      string place;
+      place = s == 3 ? "check bits" : "data";
+      data_errors = model.data_errors_checked;
+      arm = (32'd1 << CONTROL_DOUBLE_BIT) | (s == 3 ? (32'd1 << CONTROL_ON_CHECK) : 32'd0);
+      command(CONTROL_ARM_BANK, arm);
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        send(0, OP_FETCH_ADD, word_of(lines[s][bank], 1), 64'd3, '0);
+        wait_answered(300);
+      end
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        word = word_of(lines[s][bank], 0);
+        model.maybe_poison(word);
+        send(1, OP_FETCH_ADD, word, 64'd5, '0);
+        wait_answered(300);
+        send(0, OP_SWAP, word, 64'd7, '0);
+        wait_answered(300);
+      end
+      data_errors = model.data_errors_checked - data_errors;
+      $display("ecc: %0d DATA_ERROR responses after double errors in the %s", data_errors, place);
+      // The armed error goes into the next line that any bank writes, which
+      // is bank 0's, and both atomics on its word 0 find it.
+      if (data_errors != 2) begin
+        fail($sformatf("%0d DATA_ERROR responses after one double error in the %s, 2 expected",
+                       data_errors, place));
+      end
+    end
+    check_error_counts(COUNT_BANK_UNCORRECTABLE, 2, "bank uncorrectable");
+
+    // INTERRUPT
+    read_register(REG_IRQ_STATUS, value);
+    register_checks++;
+    if (!value[IRQ_UNCORRECTABLE]) begin
+      fail($sformatf("IRQ_STATUS %h does not show the uncorrectable errors", value));
+    end
+    write_register(REG_IRQ_ENABLE, 32'd1 << IRQ_UNCORRECTABLE);
+    repeat (4) @(posedge hclk);
+    if (!ahb_irq) begin
+      fail("ahb_irq low with a pending and enabled interrupt");
+    end
+    write_register(REG_IRQ_STATUS, 32'd1 << IRQ_UNCORRECTABLE);
+    repeat (4) @(posedge hclk);
+    if (ahb_irq) begin
+      fail("ahb_irq high after its status bit was cleared");
+    end
+    write_register(REG_IRQ_ENABLE, 32'd0);
+
+    // SINGLE ERROR IN THE LOG
+    wait_all_durable(3000);
+    command(CONTROL_ARM_LOG, 32'd0);
+    send(0, OP_FETCH_ADD, word_of(make_line(4, 70, 1), 0), 64'd9, '0);
+    wait_answered(300);
+    power_loss(20, 0);
+    wait_cycles(20);
+    wait_open(3000);
+    check_error_counts(COUNT_LOG_CORRECTED, 1, "log corrected");
+
+    // DOUBLE ERROR IN THE LOG
+    // The replay skips the entry, so its update is lost.
+    wait_all_durable(3000);
+    command(CONTROL_ARM_LOG, 32'd1 << CONTROL_DOUBLE_BIT);
+    send(0, OP_FETCH_ADD, word_of(make_line(4, 71, 1), 0), 64'd9, '0);
+    wait_answered(300);
+    model.revoke(model.last_index());
+    power_loss(20, 0);
+    wait_cycles(20);
+    wait_open(3000);
+    check_error_counts(COUNT_LOG_UNCORRECTABLE, 1, "log uncorrectable");
+    send(1, OP_FETCH_ADD, word_of(make_line(4, 71, 1), 0), 64'd1, '0);
+    send(1, OP_FETCH_ADD, word_of(make_line(4, 70, 1), 0), 64'd1, '0);
+    wait_answered(1000);
+
+    // CLEAR
+    write_register(REG_ECC_ERRORS, 32'hffff_ffff);
+    read_register(REG_ECC_ERRORS, value);
+    register_checks++;
+    if (value != '0) begin
+      fail($sformatf("ECC_ERRORS reads %h after clearing", value));
+    end
+    set_epoch_interval(EPOCH_INTERVAL_RESET);
+    finish_run(3000);
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    logic [31:0] value;
+    int          free_min;
+    int          accepted_earlier;
+    int          fill_latency;
+    int          barrier_latency;
+    int          target;
+
+    fill_latency = memory.fill_latency;
+    barrier_latency = memory.barrier_latency;
+    set_working_set(WORKING_SET_FIRST, 64);
+
+    // LOG FULL
+    // With acknowledges held back, four closed epochs wait, the open one
+    // grows, and nothing retires, so the log fills.
+    memory.barrier_latency = 1200;
+    traffic_mode = TRAFFIC_EVERY_CYCLE;
+    free_min = LOG_DEPTH;
+    for (int i = 0; i < 80 && free_min > LOG_FULL_FREE; i++) begin
+      read_register(REG_LOG_FREE, value);
+      if (int'(value) < free_min) begin
+        free_min = int'(value);
+      end
+    end
+    register_checks++;
+    if (free_min > LOG_FULL_FREE) begin
+      fail($sformatf("log never filled with acknowledges held back, %0d entries free", free_min));
+    end
+    wait_cycles(20);
+    accepted_earlier = model.accepted;
+    wait_cycles(100);
+    if (model.accepted > accepted_earlier + 2) begin
+      fail($sformatf("%0d requests accepted with a full log", model.accepted - accepted_earlier));
+    end
+    memory.barrier_latency = barrier_latency;
+    target = memory.acks_sent + 4;
+    wait_until_count(memory.acks_sent, target, 3000, "acknowledges after the log filled");
+    wait_cycles(200);
+
+    // WRITE CHANNEL STOPPED
+    memory.wr_hold = 1;
+    wait_cycles(300);
+    memory.wr_hold = 0;
+    wait_cycles(200);
+
+    // RESPONSE READY LOW
+    rsp_ready_percent0 = 0;
+    wait_cycles(200);
+    rsp_ready_percent0 = 100;
+    rsp_ready_percent1 = 0;
+    wait_cycles(100);
+    rsp_ready_percent0 = 50;
+    rsp_ready_percent1 = 50;
+    wait_cycles(300);
+    rsp_ready_percent0 = 100;
+    rsp_ready_percent1 = 100;
+
+    // WRITE CHANNEL READY LOW
+    add_conflict_set(100, 2, 1, 3);
+    memory.wr_ready_percent = 30;
+    wait_cycles(500);
+    memory.wr_ready_percent = 100;
+
+    // FILL LATENCY ABOVE 256 CYCLES
+    memory.fill_latency = 300;
+    memory.fill_jitter = 40;
+    memory.rd_ready_percent = 50;
+    traffic_mode = TRAFFIC_RANDOM;
+    traffic_percent = 50;
+    wait_cycles(900);
+    stop_traffic();
+    wait_answered(4000);
+    memory.fill_latency = fill_latency;
+    memory.fill_jitter = 0;
+    memory.rd_ready_percent = 100;
+    finish_run(4000);
+  endtask
+
+  // MEMORY BIST
+  task automatic test_bist();
+    logic [31:0] status;
+    logic [31:0] value;
+    int          start;
+    int          done_seen;
+    int          accept_cycle;
+
+    set_working_set(WORKING_SET_FIRST, 64);
+    traffic_mode = TRAFFIC_EVERY_CYCLE;
+    wait_cycles(200);
+
+    // REFUSED WHILE NOT IDLE
+    command(CONTROL_BIST_START, 32'd0);
+    read_status(status);
+    register_checks++;
+    if (!status[STATUS_BIST_REFUSED] || status[STATUS_BIST_BUSY]) begin
+      fail($sformatf("BIST start not refused with traffic running, STATUS %h", status));
+    end
+    stop_traffic();
+    wait_answered(2000);
+    wait_all_durable(3000);
+    wait_cycles(50);
+
+    // RUN
+    // The request sent with the start waits for the BIST, so it is taken
+    // after the whole run.
+    write_register(REG_IRQ_ENABLE, 32'd1 << IRQ_BIST_DONE);
+    start = cycle;
+    command(CONTROL_BIST_START, 32'd0);
+    send(0, OP_FETCH_ADD, word_of(working_lines[0], 0), 64'd1, '0);
+    read_status(status);
+    register_checks++;
+    if (!status[STATUS_BIST_BUSY] || status[STATUS_BIST_REFUSED]) begin
+      fail($sformatf("BIST start with the engine idle not taken, STATUS %h", status));
+    end
+
+    // A second start during the run is refused and leaves the run alone
+    command(CONTROL_BIST_START, 32'd0);
+    read_status(status);
+    register_checks++;
+    if (!status[STATUS_BIST_BUSY] || !status[STATUS_BIST_REFUSED]) begin
+      fail($sformatf("BIST start during a run not refused, STATUS %h", status));
+    end
+    do begin
+      read_status(status);
+      if (cycle - start > 8000) begin
+        fail_now("BIST not done within 8000 cycles");
+      end
+    end while (!status[STATUS_BIST_DONE] || status[STATUS_BIST_BUSY]);
+    done_seen = cycle;
+    wait_answered(1000);
+    accept_cycle = model.history[model.last_index()].accept_cycle;
+    if (accept_cycle < start + BIST_CYCLES) begin
+      fail($sformatf("a west request was taken %0d cycles after the BIST start, before the BIST could end",
+                     accept_cycle - start));
+    end
+    if (done_seen - start < BIST_CYCLES) begin
+      fail($sformatf("BIST reported done %0d cycles after its start was written, the run takes %0d",
+                     done_seen - start, BIST_CYCLES));
+    end
+    $display("bist: done seen %0d cycles after the start", done_seen - start);
+    register_checks++;
+    if (!status[STATUS_BIST_PASS]) begin
+      fail($sformatf("BIST did not pass, STATUS %h", status));
+    end
+    read_register(REG_BIST_FAIL, value);
+    register_checks++;
+    if (value != '0) begin
+      fail($sformatf("BIST_FAIL reads %h, no macro may fail", value));
+    end
+    read_register(REG_IRQ_STATUS, value);
+    register_checks++;
+    if (!value[IRQ_BIST_DONE] || !ahb_irq) begin
+      fail($sformatf("BIST done interrupt missing, IRQ_STATUS %h irq %b", value, ahb_irq));
+    end
+    write_register(REG_IRQ_STATUS, 32'd1 << IRQ_BIST_DONE);
+    write_register(REG_IRQ_ENABLE, 32'd0);
+
+    // TRAFFIC AFTER THE BIST
+    traffic_mode = TRAFFIC_EVERY_CYCLE;
+    wait_cycles(300);
+    finish_run(3000);
+  endtask
+
+  // RANDOM MIX
+  task automatic test_random();
+    int fill_latency;
+    int barrier_latency;
+    int pick;
+    int phases;
+    int fill_choices[4];
+    int barrier_choices[4];
+
+    fill_latency = memory.fill_latency;
+    barrier_latency = memory.barrier_latency;
+    fill_choices = '{fill_latency, fill_latency, 90, 300};
+    barrier_choices = '{barrier_latency, barrier_latency, 150, 280};
+    if (!$value$plusargs("phases=%d", phases)) begin
+      phases = 12;
+    end
+    set_working_set(WORKING_SET_FIRST, 32);
+    add_conflict_set(90, 2, 1, 2);
+
+    for (int p = 0; p < phases; p++) begin
+      traffic_mode = $urandom_range(2) == 0 ? TRAFFIC_EVERY_CYCLE : TRAFFIC_RANDOM;
+      traffic_percent = $urandom_range(20, 100);
+      add_percent = $urandom_range(10, 60);
+      swap_percent = $urandom_range(0, 90 - add_percent);
+      malformed_percent = $urandom_range(0, 3);
+      rsp_ready_percent0 = $urandom_range(2) == 0 ? $urandom_range(30, 90) : 100;
+      rsp_ready_percent1 = $urandom_range(2) == 0 ? $urandom_range(30, 90) : 100;
+      memory.rd_ready_percent = $urandom_range(2) == 0 ? $urandom_range(40, 90) : 100;
+      memory.wr_ready_percent = $urandom_range(2) == 0 ? $urandom_range(40, 90) : 100;
+      memory.fill_latency = fill_choices[$urandom_range(3)];
+      memory.fill_jitter = $urandom_range(1) == 0 ? 0 : $urandom_range(60);
+      memory.barrier_latency = barrier_choices[$urandom_range(3)];
+      wait_cycles($urandom_range(50, 200));
+
+      pick = $urandom_range(99);
+      if (pick < 30) begin
+        power_loss($urandom_range(5, 60), $urandom_range(0, 6) - 3);
+        wait_recovered(15000);
+      end else if (pick < 40) begin
+        core_reset(CORE_RESET_CYCLES, 0.05 + 0.01 * $urandom_range(80));
+        wait_accepting(15000);
+      end else if (pick < 50) begin
+        fabric_reset(FABRIC_RESET_CYCLES, 0.05 + 0.02 * $urandom_range(100));
+      end else if (pick < 70) begin
+        force_close();
+      end else if (pick < 85) begin
+        set_epoch_interval($urandom_range(10, 300));
+      end
+      wait_cycles($urandom_range(100, 250));
+    end
+
+    rsp_ready_percent0 = 100;
+    rsp_ready_percent1 = 100;
+    memory.rd_ready_percent = 100;
+    memory.wr_ready_percent = 100;
+    memory.fill_latency = fill_latency;
+    memory.fill_jitter = 0;
+    memory.barrier_latency = barrier_latency;
+    finish_run(5000);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("pl_skew=%d", pl_skew)) begin
+      pl_skew = 0;
+    end
+    if (!$value$plusargs("cycle_limit=%d", cycle_limit)) begin
+      cycle_limit = 40000;
+    end
+    void'($urandom(seed));
+    $display("test %s seed %0d", test, seed);
+
+    start_run();
+    case (test)
+      "workload":     test_workload();
+      "quarter":      test_quarter();
+      "idle":         test_idle();
+      "hazards":      test_hazards();
+      "epochs":       test_epochs();
+      "powerloss":    test_powerloss();
+      "resets":       test_resets();
+      "ecc":          test_ecc();
+      "backpressure": test_backpressure();
+      "bist":         test_bist();
+      "random":       test_random();
+      default:        fail_now($sformatf("no test named %s", test));
+    endcase
+  end
+
+endmodule
