@@ -76,16 +76,15 @@ module epoch_controller
   logic [EPOCH_W-1:0] open_epoch_next;
 
   // PERIODIC CLOSE TIMER
-  // The timer runs freely, so a close that had to wait does not shift the
-  // following ones. An interval of 0 behaves as 1.
+  // The interval counts from the last close. An interval of 0 behaves as 1.
   assign expire = (17'(timer_q) + 17'd1) >= 17'(epoch_interval);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       timer_q <= '0;
-    end else if (expire) begin
+    end else if (close_ack) begin
       timer_q <= '0;
-    end else begin
+    end else if (!expire) begin
       timer_q <= timer_q + 16'd1;
     end
   end

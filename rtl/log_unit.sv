@@ -1,0 +1,291 @@
+// Ordered log of sequenced atomics in four SEC-DED protected macros.
+module log_unit
+  import windlass_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_mode,
+  input  logic [1:0]           append_valid,
+  input  log_entry_t           append_entry [2],
+  input  logic                 retire_valid,
+  input  logic [SEQ_W-1:0]     retire_seq,
+  input  logic [1:0]           answered_valid,
+  input  logic [SEQ_W-1:0]     answered_seq [2],
+  input  logic                 read_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [SEQ_W-1:0]     read_seq,      // the index bits address the log
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                 read_done,
+  output log_entry_t           read_entry,
+  output logic                 read_answered,
+  output logic                 read_uncorrectable,
+  output logic [LOG_INDEX_W:0] free,
+  output logic [SEQ_W-1:0]     tail,
+  output logic [SEQ_W-1:0]     head,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  ecc_inject_t          ecc_inject,    // the bank fields belong to the banks
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                 corrected,
+  output logic                 uncorrectable,
+  input  bist_t                bist,
+  output logic [3:0]           bist_fail
+);
+
+  localparam int HALF_W = 120;
+
+  // POINTERS
+  // Retirement comes from the east strip and is registered on arrival.
+  logic                 retire_valid_q;
+  logic [SEQ_W-1:0]     retire_seq_q;
+  logic [SEQ_W-1:0]     head_q;
+  logic [SEQ_W-1:0]     tail_q;
+  logic [LOG_INDEX_W:0] free_q;
+  logic [SEQ_W-1:0]     head_next;
+  logic [SEQ_W-1:0]     tail_next;
+
+  assign head_next = head_q + SEQ_W'(append_valid[0]) + SEQ_W'(append_valid[1]);
+  assign tail_next = retire_valid_q ? retire_seq_q : tail_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_valid_q <= 1'b0;
+    end else begin
+      retire_valid_q <= retire_valid;
+    end
+    retire_seq_q <= retire_seq;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_q <= '0;
+      tail_q <= '0;
+      free_q <= (LOG_INDEX_W+1)'(LOG_DEPTH);
+    end else begin
+      head_q <= head_next;
+      tail_q <= tail_next;
+      free_q <= (LOG_INDEX_W+1)'(LOG_DEPTH) - (LOG_INDEX_W+1)'(head_next - tail_next);
+    end
+  end
+
+  // ERROR INJECTION
+  logic inject_armed_q;
+  logic inject_double_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_armed_q <= 1'b0;
+      inject_double_q <= 1'b0;
+    end else if (ecc_inject.arm_log) begin
+      inject_armed_q <= 1'b1;
+      inject_double_q <= ecc_inject.double_bit;
+    end else if (append_valid[0]) begin
+      inject_armed_q <= 1'b0;
+    end
+  end
+
+  // APPEND ENCODE
+  logic [127:0] codeword [2][2];   // [slot][half]
+  logic [127:0] stored [2][2];
+
+  for (genvar k = 0; k < 2; k++) begin : gen_slot
+    for (genvar h = 0; h < 2; h++) begin : gen_half
+      secded128_encoder u_encode (
+        .data     (append_entry[k][h*HALF_W +: HALF_W]),
+        .codeword (codeword[k][h])
+      );
+    end
+  end
+
+  assign stored[0][0] = codeword[0][0] ^ {126'd0, inject_armed_q && inject_double_q, inject_armed_q};
+  assign stored[0][1] = codeword[0][1];
+  assign stored[1][0] = codeword[1][0];
+  assign stored[1][1] = codeword[1][1];
+
+  // READ REQUEST
+  logic [1:0] read_pending_q;      // one bit per way
+  logic [7:0] read_index_q;
+  logic       read_way_q;
+  logic       read_answered_q;
+
+  // MACRO PORTS
+  // Way seq[0], index seq[8:1], macro 0 of a way holds the low half. The
+  // enables are at most two gates after flops, as their clock gates need.
+  logic [1:0]   write_first;
+  logic [1:0]   write_second;
+  logic [1:0]   macro_ce;
+  logic [1:0]   macro_we;
+  logic [1:0]   read_issue;
+  logic [7:0]   macro_addr [2];
+  logic [127:0] macro_wdata [2][2];  // [way][half]
+  logic [127:0] macro_rdata [2][2];
+  logic [3:0]   macro_fail;
+
+  for (genvar w = 0; w < 2; w++) begin : gen_way
+    assign write_first[w] = append_valid[0] && append_entry[0].seq[0] == 1'(w);
+    assign write_second[w] = append_valid[1] && append_entry[1].seq[0] == 1'(w);
+    assign macro_we[w] = write_first[w] || write_second[w];
+    assign macro_ce[w] = macro_we[w] || read_pending_q[w];
+    assign read_issue[w] = read_pending_q[w] && !macro_we[w];
+    assign macro_addr[w] = write_first[w] ? append_entry[0].seq[8:1]
+                         : write_second[w] ? append_entry[1].seq[8:1]
+                         : read_index_q;
+
+    for (genvar h = 0; h < 2; h++) begin : gen_half
+      assign macro_wdata[w][h] = write_first[w] ? stored[0][h] : stored[1][h];
+
+      sram_256x128 u_macro (
+        .clk       (clk),
+        .test_mode (test_mode),
+        .ce        (macro_ce[w]),
+        .we        (macro_we[w]),
+        .addr      (macro_addr[w]),
+        .wdata     (macro_wdata[w][h]),
+        .rdata     (macro_rdata[w][h]),
+        .bist      (bist),
+        .bist_fail (macro_fail[2*w + h])
+      );
+    end
+  end
+
+  assign bist_fail = macro_fail;
+
+  // READ PIPELINE
+  // A read that meets an append on its way waits for the next cycle. Appends
+  // and replay reads never overlap in operation, so the latency is five
+  // cycles from read_valid to read_done.
+  logic             returned_q;
+  logic [127:0]     raw_q [2];
+  logic             raw_valid_q;
+  logic             checked_q;
+  logic [119:0]     decoded [2];
+  logic [1:0]       single_error;
+  logic [1:0]       double_error;
+  log_entry_t       entry_q;
+  logic             done_q;
+  logic             uncorrectable_q;
+  logic             corrected_q;
+  logic             uncorrectable_pulse_q;
+  logic [LOG_DEPTH-1:0] answered_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending_q <= 2'b00;
+      returned_q <= 1'b0;
+      raw_valid_q <= 1'b0;
+      checked_q <= 1'b0;
+      done_q <= 1'b0;
+      corrected_q <= 1'b0;
+      uncorrectable_pulse_q <= 1'b0;
+    end else begin
+      for (int w = 0; w < 2; w++) begin
+        if (read_valid && read_seq[0] == 1'(w)) begin
+          read_pending_q[w] <= 1'b1;
+        end else if (read_issue[w]) begin
+          read_pending_q[w] <= 1'b0;
+        end
+      end
+      returned_q <= |read_issue;
+      raw_valid_q <= returned_q;
+      checked_q <= raw_valid_q;
+      done_q <= checked_q;
+      corrected_q <= checked_q && |single_error;
+      uncorrectable_pulse_q <= checked_q && |double_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      read_index_q <= read_seq[8:1];
+      read_way_q <= read_seq[0];
+    end
+    if (returned_q) begin
+      read_answered_q <= answered_q[{read_index_q, read_way_q}];
+    end
+  end
+
+  // The macro output is only defined in the cycle after its read. The
+  // capture is held until the next read, as the decoders need.
+  always_ff @(posedge clk) begin
+    if (returned_q) begin
+      raw_q[0] <= macro_rdata[read_way_q][0];
+      raw_q[1] <= macro_rdata[read_way_q][1];
+    end
+  end
+
+  // READ CORRECT
+  for (genvar h = 0; h < 2; h++) begin : gen_decode
+    secded128_decoder u_decode (
+      .clk           (clk),
+      .codeword      (raw_q[h]),
+      .data          (decoded[h]),
+      .corrected     (single_error[h]),
+      .uncorrectable (double_error[h])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (checked_q) begin
+      entry_q <= {decoded[1], decoded[0]};
+      uncorrectable_q <= |double_error;
+    end
+  end
+
+  // ANSWERED BITS
+  // Answers come from the east strip and are registered on arrival. A
+  // response can leave after its entry has retired and the index has been
+  // reused, so a set is kept only for a live entry. The check uses pointers
+  // two cycles old, which is safe because the next append to an index that
+  // was live then is further away, and that append clears the bit.
+  logic [1:0]             answer_valid_q;
+  logic [SEQ_W-1:0]       answer_seq_q [2];
+  logic [1:0]             offset_valid_q;
+  logic [SEQ_W-1:0]       offset_q [2];
+  logic [LOG_INDEX_W-1:0] offset_index_q [2];
+  logic [LOG_INDEX_W:0]   live_count_q;
+  logic [1:0]             set_valid_q;
+  logic [LOG_INDEX_W-1:0] set_index_q [2];
+
+  always_ff @(posedge clk) begin
+    live_count_q <= (LOG_INDEX_W+1)'(head_q - tail_q);
+    for (int k = 0; k < 2; k++) begin
+      if (!rst_n) begin
+        answer_valid_q[k] <= 1'b0;
+        offset_valid_q[k] <= 1'b0;
+        set_valid_q[k] <= 1'b0;
+      end else begin
+        answer_valid_q[k] <= answered_valid[k];
+        offset_valid_q[k] <= answer_valid_q[k];
+        set_valid_q[k] <= offset_valid_q[k] && offset_q[k] < SEQ_W'(live_count_q);
+      end
+      answer_seq_q[k] <= answered_seq[k];
+      offset_q[k] <= answer_seq_q[k] - tail_q;
+      offset_index_q[k] <= answer_seq_q[k][LOG_INDEX_W-1:0];
+      set_index_q[k] <= offset_index_q[k];
+    end
+  end
+
+  // No reset is needed because every entry clears its bit when appended.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LOG_DEPTH; i++) begin
+      if ((append_valid[0] && append_entry[0].seq[LOG_INDEX_W-1:0] == LOG_INDEX_W'(i))
+          || (append_valid[1] && append_entry[1].seq[LOG_INDEX_W-1:0] == LOG_INDEX_W'(i))) begin
+        answered_q[i] <= 1'b0;
+      end else if ((set_valid_q[0] && set_index_q[0] == LOG_INDEX_W'(i))
+                   || (set_valid_q[1] && set_index_q[1] == LOG_INDEX_W'(i))) begin
+        answered_q[i] <= 1'b1;
+      end
+    end
+  end
+
+  // OUTPUTS
+  assign read_done = done_q;
+  assign read_entry = entry_q;
+  assign read_answered = read_answered_q;
+  assign read_uncorrectable = uncorrectable_q;
+  assign free = free_q;
+  assign tail = tail_q;
+  assign head = head_q;
+  assign corrected = corrected_q;
+  assign uncorrectable = uncorrectable_pulse_q;
+
+endmodule
