@@ -1,0 +1,75 @@
+# LIBRARIES
+set platform $::env(FLOW_HOME)/platforms/asap7
+set cell_libs {}
+foreach vt {L R SL} {
+  foreach group {AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz OA_${vt}VT_SS_nldm_211120.lib.gz
+                 SIMPLE_${vt}VT_SS_nldm_211120.lib.gz SEQ_${vt}VT_SS_nldm_220123.lib} {
+    lappend cell_libs $platform/lib/NLDM/asap7sc7p5t_[subst $group]
+  }
+}
+set macros {fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram7_256x34}
+
+# The first library sets the time unit (ps), so the macros' own views come last.
+read_liberty {*}$cell_libs
+read_liberty {*}[lmap macro $macros { string cat $platform/lib/NLDM/$macro.lib }]
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+read_lef {*}[lmap macro $macros { string cat $platform/lef/$macro.lef }]
+set_thread_count $::env(SYNTH_THREADS)
+
+# CELLS
+# DFFHQx4 and DFFLQx4 have no scan twin, so every flop must come as DFFHQN or
+# DFFLQN for the swap after the floorplan.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+
+# SLVT cells count this much larger, which holds their share near a quarter.
+set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+
+# REGISTERS
+# Registers keep their names, values and polarity, so that equivalence and the
+# sign-off's register checks can pair them with the RTL.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# DESIGN
+read_rtl -top windlass -ignore_assertions {*}$::env(SYNTH_RTL)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Clock gates are instantiated in the RTL and stay as written, also where the
+# enable is constant.
+set_dont_touch [get_cells *.u_icg]
+
+synthesize -effort $::env(SYNTH_EFFORT)
+
+# RESULTS
+set out $::env(SYNTH_OUT)
+write_netlist $out/windlass.v
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cells.txt
+report_estimate > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt
+
+# THRESHOLD MIX
+set counts [dict create L 0 R 0 SL 0]
+set area [dict create L 0.0 R 0.0 SL 0.0]
+foreach cell [get_cells *] {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name] -> vt]} {
+    dict incr counts $vt
+    dict set area $vt [expr {[dict get $area $vt] + [get_property $cell area]}]
+  }
+}
+set total 0
+set total_area 0.0
+foreach vt {L R SL} {
+  incr total [dict get $counts $vt]
+  set total_area [expr {$total_area + [dict get $area $vt]}]
+}
+set report [open $out/vt.txt w]
+foreach vt {L R SL} {
+  puts $report [format "%-3s %7d cells %6.2f%% %10.1f um2" ${vt}VT [dict get $counts $vt] \
+    [expr {100.0 * [dict get $counts $vt] / $total}] [dict get $area $vt]]
+}
+puts $report [format "all %7d cells %17.1f um2" $total $total_area]
+close $report

@@ -1,0 +1,41 @@
+# TOOLS
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+
+# The stock flow runs its OpenROAD scripts in the place-and-route tool.
+export OPENROAD_EXE = $(PNR_EXE)
+
+TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# SYNTHESIS
+# Flat synthesis at the SS corner with LVT, RVT and SLVT cells mixed.
+SYNTH_SCRIPT = $(TOOLS_DIR)synth.tcl
+SYNTH_THREADS ?= 8
+SYNTH_EFFORT ?= medium
+SYNTH_LEAK_PRICE ?= 0.04
+
+# Run from the checkout with SYNTH_RTL, SYNTH_SDC and SYNTH_OUT set.
+define run_synthesis
+	mkdir -p $(SYNTH_OUT)
+	SYNTH_RTL="$(SYNTH_RTL)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_OUT=$(SYNTH_OUT) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(SYNTH_OUT)/synth.log 2>&1
+endef
+
+# SIMULATION
+# The testbench script builds with the simulator's Verilator-compatible front.
+export VERILATE = $(SIM_EXE) verilate
+
+# Four-state simulation of a testbench: make sim SIM_FILES=list.f SIM_TOP=tb
+SIM_SEED ?= 1
+.PHONY: sim
+sim:
+	$(SIM_EXE) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED)
+
+# EQUIVALENCE
+# Proves a netlist against the RTL with the job that EQUIV_JOB names.
+.PHONY: equiv
+equiv:
+	$(EQUIV_EXE) --config $(EQUIV_JOB)
