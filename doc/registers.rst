@@ -103,7 +103,7 @@ CONTROL
        every epoch is durable, and while a run is going.
    * - 2
      - ECC_ARM_BANK
-     - The next line that any bank writes is stored with an injected error.
+     - Every bank stores the next line that it writes with an injected error.
    * - 3
      - ECC_ARM_LOG
      - The next log append is stored with an injected error.

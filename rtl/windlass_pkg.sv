@@ -8,7 +8,9 @@ package windlass_pkg;
   localparam int WORD_ADDR_W = ADDR_W - 3;
   localparam int LINE_ADDR_W = ADDR_W - 5;
   localparam int INDEX_W = 8;
-  localparam int LINE_TAG_W = ADDR_W - 16;
+  localparam int INDEX_LSB = 2 + BANK_W;            // word address bit
+  localparam int LINE_TAG_LSB = INDEX_LSB + INDEX_W;
+  localparam int LINE_TAG_W = WORD_ADDR_W - LINE_TAG_LSB;
   localparam int SEQ_W = 16;
   localparam int EPOCH_W = 8;
   localparam int RTAG_W = 16;
@@ -130,11 +132,11 @@ package windlass_pkg;
   endfunction
 
   function automatic logic [INDEX_W-1:0] index_of(logic [WORD_ADDR_W-1:0] word_addr);
-    return word_addr[5 +: INDEX_W];
+    return word_addr[INDEX_LSB +: INDEX_W];
   endfunction
 
   function automatic logic [LINE_TAG_W-1:0] line_tag_of(logic [WORD_ADDR_W-1:0] word_addr);
-    return word_addr[13 +: LINE_TAG_W];
+    return word_addr[LINE_TAG_LSB +: LINE_TAG_W];
   endfunction
 
 endpackage

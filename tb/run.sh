@@ -14,7 +14,7 @@ for file in rtl/*.sv; do
 done
 
 # BUILD
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! ${VERILATE:-verilator} --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module windlass_tb -Mdir "$out/obj" -o windlass_tb -j 0 \
     -f tb/bench.f > "$out/build.log" 2>&1; then
   grep -E '%Error' "$out/build.log" | head -20

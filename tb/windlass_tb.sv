@@ -1442,7 +1442,7 @@ module windlass_tb;
         send(1, OP_FETCH_ADD, word_of(lines[s][bank], 0), 64'd5, '0);
         wait_answered(300);
       end
-      check_error_counts(COUNT_BANK_CORRECTED, int'(value[8*COUNT_BANK_CORRECTED +: 8]) + 1,
+      check_error_counts(COUNT_BANK_CORRECTED, int'(value[8*COUNT_BANK_CORRECTED +: 8]) + NUM_BANKS,
                          s == 1 ? "bank corrected after a single error in the check bits"
                                 : "bank corrected after a single error in the data");
     end
@@ -1473,11 +1473,11 @@ module windlass_tb;
       end
       data_errors = model.data_errors_checked - data_errors;
       $display("ecc: %0d DATA_ERROR responses after double errors in the %s", data_errors, place);
-      // The armed error goes into the next line that any bank writes, which
-      // is bank 0's, and both atomics on its word 0 find it.
-      if (data_errors != 2) begin
-        fail($sformatf("%0d DATA_ERROR responses after one double error in the %s, 2 expected",
-                       data_errors, place));
+      // Every bank corrupts the next line that it writes, and both atomics on
+      // word 0 of that line find the error.
+      if (data_errors != 2 * NUM_BANKS) begin
+        fail($sformatf("%0d DATA_ERROR responses after double errors in the %s, %0d expected",
+                       data_errors, place, 2 * NUM_BANKS));
       end
     end
     check_error_counts(COUNT_BANK_UNCORRECTABLE, 2, "bank uncorrectable");

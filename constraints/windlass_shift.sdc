@@ -1,0 +1,52 @@
+# SCAN SHIFT CLOCKS
+# Both clocks shift at 100 MHz from their own ports and are timed together.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 27 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+
+# MODE
+# Shift mode holds every clock gate open and bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode moves the scan chains on every edge.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so they get twice the derate.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256 */fakeram7_256x32 */fakeram7_256x34}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# PORT DELAYS
+# Every synchronous port gets a fifth of the shift period on its side.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+set core_inputs [get_ports -filter "direction == input" {west* rsp* mem_* scan_in* rst_n}]
+set core_outputs [get_ports -filter "direction == output" {west* rsp* mem_* scan_out*}]
+set fabric_inputs [get_ports -filter "direction == input" {ahb_* hresetn}]
+set fabric_outputs [get_ports -filter "direction == output" ahb_*]
+
+set_input_delay {*}$core -max 2000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 2000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$fabric -max 2000 $fabric_inputs
+set_input_delay {*}$fabric -min 0 $fabric_inputs
+set_output_delay {*}$fabric -max 2000 $fabric_outputs
+set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# POWER-LOSS INPUT
+# pl_fail is asynchronous and enters a two-flop synchronizer. Its wire is
+# bounded to one core period, and hold is not checked.
+set_max_delay -ignore_clock_latency 909 -from [get_ports pl_fail]
+set_false_path -hold -from [get_ports pl_fail]

@@ -1,0 +1,53 @@
+WINDLASS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+WINDLASS_BUILD ?= $(WINDLASS_ROOT)/build/windlass
+export WINDLASS_ROOT WINDLASS_BUILD
+
+# DESIGN
+export DESIGN_NAME = windlass
+export DESIGN_NICKNAME = windlass
+export PLATFORM = asap7
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = $(WINDLASS_BUILD)/synth/windlass.v
+export SDC_FILE = $(WINDLASS_ROOT)/constraints/windlass_func.sdc
+# The post-CTS hook sources the SDC again, when SDC_FILE is no longer set.
+export WINDLASS_SDC = $(SDC_FILE)
+
+# LIBRARIES
+# The first threshold gives the clock buffers, ties, taps and fill.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+SRAMS = fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram7_256x34
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+# Repair sees both corners. The SRAMs have one view, used at both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+-include $(WINDLASS_BUILD)/floorplan/floorplan.mk
+export FOOTPRINT_TCL = $(WINDLASS_BUILD)/floorplan/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(WINDLASS_ROOT)/flow/pdn.tcl
+export POST_FLOORPLAN_TCL = $(WINDLASS_ROOT)/flow/scan_replace.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(WINDLASS_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(WINDLASS_ROOT)/flow/place_repair.tcl
+
+# CLOCK TREE
+# Port budgets follow the built tree, so timing is repaired after the SDC is
+# read again in the hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(WINDLASS_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(WINDLASS_ROOT)/flow/final_report.tcl

@@ -1,0 +1,99 @@
+# LAYOUT FLOW
+# Each stage keeps the sha256 of its inputs in build/windlass/STAGE.sha256 and
+# runs again only when that sum changes. A stage's inputs include the sum of
+# the stage before it, so a change starts the flow again from where it lands.
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+WINDLASS_BUILD ?= $(abspath build/windlass)
+FLOW_CORES ?= 8
+FLOW_RTL ?= rtl/windlass_pkg.sv $(filter-out rtl/windlass_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC = constraints/windlass_func.sdc
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEFS = $(foreach sram,fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram7_256x34,$(PLATFORM_DIR)/lef/$(sram).lef)
+
+STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FLOW_DIR)/config.mk) WORK_HOME=$(WINDLASS_BUILD)/stock \
+  WINDLASS_BUILD=$(WINDLASS_BUILD) NUM_CORES=$(FLOW_CORES)
+STOCK_RESULTS = $(WINDLASS_BUILD)/stock/results/asap7/windlass/base
+THIS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# $(call stage,NAME,INPUT FILES,SETTINGS)
+define stage
+	@mkdir -p $(WINDLASS_BUILD)
+	@sum=$$( { sha256sum $(2); echo "$(3)"; } | sha256sum | cut -c1-64 ); \
+	if [ "$$sum" = "$$(cat $(WINDLASS_BUILD)/$(1).sha256 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged, kept"; \
+	else \
+	  rm -f $(WINDLASS_BUILD)/$(1).sha256; \
+	  $(THIS_MAKE) do-$(1) && echo $$sum > $(WINDLASS_BUILD)/$(1).sha256; \
+	fi
+endef
+
+# $(call stage_report,STOCK STAGE,NAME)
+define stage_report
+	$(STOCK_FLOW) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/stage_report.tcl) \
+	  RUN_LOG_NAME_STEM=report_$(2) STAGE=$(1) STAGE_NAME=$(2) STAGE_OUT=$(WINDLASS_BUILD)
+endef
+
+.PHONY: synth floorplan place cts route final
+.PHONY: do-synth do-floorplan do-place do-cts do-route do-final
+
+# SYNTHESIS
+synth:
+	$(call stage,synth,$(FLOW_RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) $(TOOLS_DIR)tools.mk,$(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE))
+
+do-synth: SYNTH_RTL = $(FLOW_RTL)
+do-synth: SYNTH_SDC = $(FLOW_SDC)
+do-synth: SYNTH_OUT = $(WINDLASS_BUILD)/synth
+do-synth:
+	$(run_synthesis)
+	cat $(SYNTH_OUT)/vt.txt
+
+# FLOORPLAN
+floorplan: synth
+	$(call stage,floorplan,$(WINDLASS_BUILD)/synth.sha256 $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,floorplan.py config.mk pdn.tcl scan_replace.tcl))
+
+do-floorplan:
+	python3 $(FLOW_DIR)/floorplan.py --netlist $(WINDLASS_BUILD)/synth/windlass.v \
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+	  --out $(WINDLASS_BUILD)/floorplan
+	$(STOCK_FLOW) do-yosys do-1_synth do-floorplan
+	$(call stage_report,2_floorplan,floorplan)
+
+# PLACEMENT
+place: floorplan
+	$(call stage,place,$(WINDLASS_BUILD)/floorplan.sha256 $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_repair.tcl config.mk))
+
+do-place:
+	$(STOCK_FLOW) do-place
+	$(call stage_report,3_place,place)
+	LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS)" \
+	DEF=$(WINDLASS_BUILD)/place.def IMAGE=$(WINDLASS_BUILD)/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash $(FLOW_DIR)/picture.tcl > $(WINDLASS_BUILD)/picture.log 2>&1
+	python3 $(FLOW_DIR)/check_targets.py --floorplan $(WINDLASS_BUILD)/floorplan.def \
+	  --placed $(WINDLASS_BUILD)/place.def --config $(FLOW_DIR)/config.mk \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) \
+	  | tee $(WINDLASS_BUILD)/check_targets.txt
+
+# CLOCK TREE, ROUTING AND FINISH
+cts: place
+	$(call stage,cts,$(WINDLASS_BUILD)/place.sha256 $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,post_cts.tcl macro_clocks.tcl config.mk))
+
+do-cts:
+	$(STOCK_FLOW) do-cts
+	$(call stage_report,4_cts,cts)
+
+route: cts
+	$(call stage,route,$(WINDLASS_BUILD)/cts.sha256 $(FLOW_DIR)/config.mk)
+
+do-route:
+	$(STOCK_FLOW) do-route
+	$(call stage_report,5_route,route)
+
+final: route
+	$(call stage,final,$(WINDLASS_BUILD)/route.sha256 $(addprefix $(FLOW_DIR)/,final_report.tcl config.mk))
+
+do-final:
+	$(STOCK_FLOW) do-final
+	$(call stage_report,6_final,final)

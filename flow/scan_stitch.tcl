@@ -1,0 +1,134 @@
+# SCAN CHAINS
+# The scan flops are stitched by their place after global placement into 32
+# chains that differ by one flop at most. The chains split the die into
+# stripes of equal flop count from west to east. A chain runs south in the
+# west half of its stripe and back north in the east half, so it starts and
+# ends near its pins on the north edge.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count 32
+
+# Clock of each flop
+# The clock pin is traced back through buffers and clock gates to its port.
+array unset ::clock_of_net
+proc clock_source {net} {
+  global clock_of_net
+  set key [$net getName]
+  if {[info exists clock_of_net($key)]} { return $clock_of_net($key) }
+  set source ""
+  foreach bterm [$net getBTerms] { set source [$bterm getName] }
+  if {$source eq ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set input [$inst findITerm CLK]
+      if {$input eq "NULL"} { set input [$inst findITerm A] }
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} { set source [clock_source [$input getNet]] }
+    }
+  }
+  set clock_of_net($key) $source
+  return $source
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  if {$clock eq ""} { error "scan flop [$inst getName] has no clock from a port" }
+  set box [$inst getBBox]
+  lappend flops [list $inst $clock [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set flops [lsort -integer -index 2 $flops]
+set total [llength $flops]
+if {$total < $chain_count} { error "only $total scan flops for $chain_count chains" }
+
+# Clocks in chain order: the core clock first, so that a chain changes clock
+# once at most.
+set clocks [lsort -unique [lmap flop $flops { lindex $flop 1 }]]
+set clocks [concat [lsearch -all -inline $clocks clk] [lsearch -all -inline -not $clocks clk]]
+
+# Connections
+proc net_of {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set lockups 0
+set start 0
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
+  set stripe [lrange $flops $start [expr {$start + $length - 1}]]
+  incr start $length
+  lappend lengths $length
+
+  # south in the west half, north in the east half
+  set half [expr {$length / 2}]
+  set snake [concat [lsort -integer -decreasing -index 3 [lrange $stripe 0 [expr {$half - 1}]]] \
+                    [lsort -integer -index 3 [lrange $stripe $half end]]]
+  set order {}
+  foreach clock $clocks {
+    foreach flop $snake { if {[lindex $flop 1] eq $clock} { lappend order $flop } }
+  }
+
+  # scan_in to the first flop
+  set scan_in [[$block findBTerm scan_in\[$chain\]] getNet]
+  [[lindex $order 0 0] findITerm SI] connect $scan_in
+
+  for {set i 1} {$i < $length} {incr i} {
+    lassign [lindex $order [expr {$i - 1}]] from from_clock from_x from_y
+    lassign [lindex $order $i] to to_clock to_x to_y
+    set data [net_of [$from findITerm QN] "scan_${chain}_$i"]
+    if {$from_clock ne $to_clock} {
+      # A latch open while the launching clock is low holds the shifted bit
+      # for half a cycle, so skew between the two clock trees cannot break hold.
+      set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] scan_lockup_$chain]
+      [$latch findITerm CLK] connect [[$from findITerm CLK] getNet]
+      [$latch findITerm D] connect $data
+      set data [odb::dbNet_create $block scan_lockup_${chain}_q]
+      [$latch findITerm Q] connect $data
+      $latch setLocation [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}]
+      $latch setPlacementStatus PLACED
+      incr lockups
+    }
+    [$to findITerm SI] connect $data
+  }
+
+  # last flop to scan_out, which the RTL ties low
+  set last [lindex $order end 0]
+  set data [net_of [$last findITerm QN] "scan_${chain}_$length"]
+  set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
+  set driver ""
+  foreach iterm [$port_net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+  if {$driver ne "" && [[$driver getInst] findITerm A] ne "NULL"} {
+    # the port's buffer reads the chain instead of the tie cell
+    set input [[$driver getInst] findITerm A]
+    set tie_net [$input getNet]
+    $input disconnect
+    $input connect $data
+  } else {
+    set tie_net $port_net
+    if {$driver ne ""} { $driver disconnect }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $data
+    [$buffer findITerm Y] connect $port_net
+    set box [$last getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+  # a tie cell that now drives nothing goes
+  if {$tie_net ne "NULL" && $tie_net ne $port_net} {
+    set loads [lsearch -all -inline -not [lmap iterm [$tie_net getITerms] { $iterm isInputSignal }] 0]
+    if {![llength $loads]} {
+      foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
+
+puts "Scan chains: $chain_count over $total flops, lengths [lindex [lsort -integer $lengths] 0] to\
+[lindex [lsort -integer $lengths] end], clocks $clocks, $lockups lockup latches"
