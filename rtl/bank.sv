@@ -1,0 +1,764 @@
+// Direct-mapped write-back bank of 256 lines with its queue, miss buffer and flush.
+module bank
+  import windlass_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   test_mode,
+
+  // REQUEST SPINE
+  input  logic [1:0]             req_valid,
+  input  atomic_t                req_atomic [2],
+  input  logic                   close_valid,
+  input  logic [EPOCH_W-1:0]     close_epoch,
+  input  logic [EPOCH_W-1:0]     open_epoch,
+  output logic                   dequeue,
+
+  // RESPONSE
+  output logic                   rsp_valid,
+  output logic                   rsp_port,
+  output response_t              rsp,
+  input  logic                   rsp_ready,
+
+  // FILL
+  output logic                   fill_req_valid,
+  output logic [LINE_ADDR_W-1:0] fill_req_line,
+  output logic [1:0]             fill_req_slot,
+  input  logic                   fill_req_ready,
+  input  logic                   fill_valid,
+  input  logic [1:0]             fill_slot,
+  input  logic [255:0]           fill_data,
+
+  // WRITE CHANNEL
+  output logic                   push_valid,
+  output logic [LINE_ADDR_W-1:0] push_line,
+  output logic [255:0]           push_data,
+  output logic [EPOCH_W-1:0]     push_epoch,
+  input  logic                   push_ready,
+
+  // EPOCHS, POWER LOSS AND SWEEP
+  output logic [EPOCH_W-1:0]     flushed_epoch,
+  input  logic                   drop,
+  input  logic                   sweep_start,
+  output logic                   sweep_done,
+  output logic                   busy,
+
+  // ECC AND BIST
+  input  ecc_inject_t            ecc_inject,
+  output logic                   corrected,
+  output logic                   uncorrectable,
+  input  bist_t                  bist,
+  output logic [2:0]             bist_fail
+);
+
+  localparam logic [1:0] KIND_QUEUE = 2'd0;   // atomic from the queue
+  localparam logic [1:0] KIND_MISS = 2'd1;    // parked atomic reissued from the miss buffer
+  localparam logic [1:0] KIND_FILL = 2'd2;    // miss leader with its fill landed
+  localparam logic [1:0] KIND_FLUSH = 2'd3;
+  localparam int RSP_DEPTH = 4;
+
+  localparam int TAG_W = 34;
+
+  // CLOCKING
+  logic               parity_q;      // high in odd cycles, which issue and write
+  logic               gate_q;
+  logic               clock_on;
+  logic               gclk;
+  logic               any_work;
+
+  // SWEEP
+  logic               sweep_active;
+  logic [7:0]         sweep_count;
+  logic               sweep_write_q;
+
+  // MACRO PORTS
+  logic               data_ce_q;
+  logic               check_ce_q;
+  logic               tag_ce_q;
+  logic               we_q;
+  logic [7:0]         addr_q;
+  logic [255:0]       data_rdata;
+  logic [31:0]        check_rdata;
+  logic [TAG_W-1:0]   tag_rdata;
+  logic [255:0]       data_wdata;
+  logic [31:0]        check_wdata;
+  logic [31:0]        encoded_check;
+  logic [1:0]         inject_flip;
+  logic [TAG_W-1:0]   tag_wdata;
+
+  // WRITE STAGE
+  logic               write_q;
+  logic               write_line_q;
+  logic [EPOCH_W-1:0] write_epoch_q;
+  logic               write_newer;
+  logic               inject_q;
+  logic               inject_double_q;
+  logic               inject_check_q;
+  logic               arm_q;
+  logic               arm_double_q;
+  logic               arm_check_q;
+
+  // ISSUE
+  logic               can_issue;
+  logic               flush_first_q;
+  logic               push_room;
+  logic               rsp_room;
+  logic               miss_room;
+  logic               flush_ok;
+  logic               miss_ok;
+  logic               queue_ok;
+  logic               take_flush;
+  logic               take_miss;
+  logic               take_queue;
+  logic               take_any;
+  logic [1:0]         issue_kind;
+  logic [1:0]         issue_slot;
+  atomic_t            issue_atomic;
+  atomic_t            flush_atomic;
+
+  // READ AND CORRECT STAGE
+  logic               p1_valid;
+  logic [1:0]         p1_kind;
+  logic [1:0]         p1_slot;
+  atomic_t            p1_atomic;
+  logic [INDEX_W-1:0] p1_index;
+  logic [LINE_TAG_W-1:0] p1_line_tag;
+  logic [1:0]         p1_word;
+  logic               p1_atomic_kind;
+  logic [255:0]       corrected_line;
+  logic [3:0]         word_corrected;
+  logic [3:0]         word_uncorrectable;
+  logic               forward;
+  logic               same_index_write;
+  logic [255:0]       line_next;
+  logic [TAG_W-1:0]   tag_next;
+  logic               next_valid;
+  logic               next_dirty;
+  logic [2:0]         next_epoch;
+  logic [3:0]         bad_next;
+  logic [31:0]        raw_check_next;
+  logic               hit;
+  logic               join_miss;
+  logic               bad_target;
+  logic               dirty_closed;
+  logic               read_reported;
+
+  // APPLY STAGE
+  logic               p2_valid;
+  logic [1:0]         p2_kind;
+  logic [1:0]         p2_slot;
+  atomic_t            p2_atomic;
+  logic               p2_hit;
+  logic               p2_join;
+  logic               p2_bad;
+  logic               p2_cow;
+  logic               p2_victim;
+  logic               p2_flush_push;
+  logic               p2_flush_clean;
+  logic [INDEX_W-1:0] p2_index;
+  logic [1:0]         p2_word;
+  logic [255:0]       line_q;
+  logic [TAG_W-1:0]   tag_q;
+  logic [3:0]         bad_q;
+  logic [31:0]        raw_check_q;
+  logic [63:0]        old_q;
+  logic [63:0]        new_word;
+  logic               complete;
+  logic               write_line;
+  logic               flush_reading;
+  logic               push_space;
+  logic               retry;
+  logic               cow_push;
+  logic               victim_push;
+  logic               tag_clean;
+  logic [2:0]         victim_age;
+  logic [EPOCH_W-1:0] victim_epoch;
+  logic               apply_cycle;
+
+  // UNIT NETS
+  logic               queue_head_valid;
+  atomic_t            queue_head;
+  logic [2:0]         queue_count;
+  logic               queue_holds;
+  logic               miss_issue_valid;
+  logic               miss_issue_fill;
+  logic [1:0]         miss_issue_slot;
+  atomic_t            miss_issue_atomic;
+  logic               miss_match;
+  logic [255:0]       landing_data;
+  logic [2:0]         miss_count;
+  logic               miss_holds;
+  logic               push_enq;
+  logic [EPOCH_W-1:0] push_enq_epoch;
+  logic [1:0]         push_count;
+  logic [1:0]         push_line_valid;
+  logic [LINE_ADDR_W-1:0] push_lines [2];
+  logic               push_holds;
+  logic               rsp_enq;
+  response_t          rsp_enq_response;
+  logic [2:0]         rsp_count;
+  logic [EPOCH_W-1:0] closed_epoch;
+  logic               flush_pending;
+  logic               flush_candidate_valid;
+  logic [INDEX_W-1:0] flush_candidate_index;
+  logic               holds_closed;
+  logic               map_set;
+  logic               map_clear;
+  logic               map_clear_parity;
+
+  // PARITY
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parity_q <= 1'b0;
+    end else begin
+      parity_q <= !parity_q;
+    end
+  end
+
+  assign apply_cycle = !parity_q;
+
+  // COARSE CLOCK GATE
+  // The gate opens one cycle after any held work and at once for a spine
+  // request, so its enable is a flop and one OR of the spine valids.
+  assign any_work = queue_count != 3'd0 || p1_valid || p2_valid || miss_count != 3'd0 ||
+                    push_count != 2'd0 || rsp_count != 3'd0 || flush_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gate_q <= 1'b1;
+      busy <= 1'b0;
+    end else begin
+      gate_q <= any_work || req_valid != 2'b00;
+      busy <= any_work || sweep_active;
+    end
+  end
+
+  assign clock_on = gate_q || req_valid != 2'b00;
+
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (clock_on),
+    .test_mode (test_mode),
+    .gclk      (gclk)
+  );
+
+  // QUEUE
+  bank_queue u_queue (
+    .clk          (gclk),
+    .rst_n        (rst_n),
+    .drop         (drop),
+    .in_valid     (req_valid),
+    .in_atomic    (req_atomic),
+    .head_valid   (queue_head_valid),
+    .head         (queue_head),
+    .take         (take_queue),
+    .count        (queue_count),
+    .closed_epoch (closed_epoch),
+    .holds_closed (queue_holds)
+  );
+
+  // ISSUE
+  // A flush reserves its push buffer entry at issue. An atomic that finds no
+  // entry free at apply parks in the miss buffer and retries, so atomics that
+  // push nothing never wait for the write channel. Issue still reserves
+  // response room for every atomic and a miss slot for every queue atomic.
+  // Parked atomics go first, because after a close most of them wait for a
+  // copy on write; the flush and the queue then share the slots in turn.
+  assign can_issue = parity_q && clock_on && sweep_done && !sweep_active && !drop && !bist.enable;
+  assign push_room = push_count + {1'b0, p1_valid && p1_kind == KIND_FLUSH} < 2'd2;
+  assign rsp_room = rsp_count + {2'b00, p1_valid && p1_kind != KIND_FLUSH} < 3'(RSP_DEPTH);
+  assign miss_room = miss_count + {2'b00, p1_valid && p1_kind == KIND_QUEUE} < 3'(MISS_SLOTS);
+
+  assign flush_ok = flush_candidate_valid && push_room;
+  assign miss_ok = miss_issue_valid && rsp_room && (miss_issue_fill || push_room);
+  assign queue_ok = queue_head_valid && rsp_room && miss_room;
+
+  assign take_miss = can_issue && miss_ok;
+  assign take_flush = can_issue && !miss_ok && flush_ok && (flush_first_q || !queue_ok);
+  assign take_queue = can_issue && !take_flush && !miss_ok && queue_ok;
+  assign take_any = take_flush || take_miss || take_queue;
+
+  always_comb begin
+    flush_atomic = '0;
+    flush_atomic.word_addr[2 +: BANK_W + INDEX_W] = {flush_candidate_index, BANK_W'(BANK)};
+
+    if (take_flush) begin
+      issue_kind = KIND_FLUSH;
+      issue_atomic = flush_atomic;
+    end else if (take_miss) begin
+      issue_kind = miss_issue_fill ? KIND_FILL : KIND_MISS;
+      issue_atomic = miss_issue_atomic;
+    end else begin
+      issue_kind = KIND_QUEUE;
+      issue_atomic = queue_head;
+    end
+    issue_slot = miss_issue_slot;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      flush_first_q <= 1'b1;
+    end else if (take_flush) begin
+      flush_first_q <= 1'b0;
+    end else if (take_any) begin
+      flush_first_q <= 1'b1;
+    end
+  end
+
+  // READ STAGE REGISTER
+  // An operation stays here for its read cycle and its correct cycle.
+  always_ff @(posedge gclk) begin
+    if (!rst_n || drop) begin
+      p1_valid <= 1'b0;
+    end else if (parity_q) begin
+      p1_valid <= take_any;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (take_any) begin
+      p1_kind <= issue_kind;
+      p1_slot <= issue_slot;
+      p1_atomic <= issue_atomic;
+    end
+  end
+
+  assign p1_index = index_of(p1_atomic.word_addr);
+  assign p1_line_tag = line_tag_of(p1_atomic.word_addr);
+  assign p1_word = p1_atomic.word_addr[1:0];
+  assign p1_atomic_kind = p1_kind != KIND_FLUSH;
+
+  // SWEEP
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b0;
+      sweep_done <= 1'b0;
+    end else if (sweep_start) begin
+      sweep_active <= 1'b1;
+      sweep_done <= 1'b0;
+    end else if (sweep_active && sweep_count == 8'd255) begin
+      sweep_active <= 1'b0;
+      sweep_done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_start) begin
+      sweep_count <= 8'd0;
+    end else if (sweep_active) begin
+      sweep_count <= sweep_count + 8'd1;
+    end
+  end
+
+  // MACRO CONTROL
+  // Reads are loaded in odd cycles for the even cycle after, writes in even
+  // cycles for the odd cycle after. The sweep owns the tag port while it runs.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_ce_q <= 1'b0;
+      check_ce_q <= 1'b0;
+      tag_ce_q <= 1'b0;
+      we_q <= 1'b0;
+      write_q <= 1'b0;
+      write_line_q <= 1'b0;
+      sweep_write_q <= 1'b0;
+    end else if (sweep_active) begin
+      data_ce_q <= 1'b0;
+      check_ce_q <= 1'b0;
+      tag_ce_q <= 1'b1;
+      we_q <= 1'b1;
+      write_q <= 1'b0;
+      write_line_q <= 1'b0;
+      sweep_write_q <= 1'b1;
+    end else if (drop) begin
+      data_ce_q <= 1'b0;
+      check_ce_q <= 1'b0;
+      tag_ce_q <= 1'b0;
+      we_q <= 1'b0;
+      write_q <= 1'b0;
+      write_line_q <= 1'b0;
+      sweep_write_q <= 1'b0;
+    end else if (parity_q) begin
+      data_ce_q <= take_any && issue_kind != KIND_FILL;
+      check_ce_q <= take_any && issue_kind != KIND_FILL;
+      tag_ce_q <= take_any && issue_kind != KIND_FILL;
+      we_q <= 1'b0;
+      write_q <= 1'b0;
+      write_line_q <= 1'b0;
+      sweep_write_q <= 1'b0;
+    end else begin
+      data_ce_q <= write_line;
+      check_ce_q <= write_line;
+      tag_ce_q <= write_line || tag_clean;
+      we_q <= write_line || tag_clean;
+      write_q <= write_line || tag_clean;
+      write_line_q <= write_line;
+      sweep_write_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_active) begin
+      addr_q <= sweep_count;
+    end else if (parity_q) begin
+      addr_q <= index_of(issue_atomic.word_addr);
+    end else begin
+      addr_q <= p2_index;
+      write_epoch_q <= p2_atomic.epoch;
+    end
+  end
+
+  // ECC ERROR INJECTION
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arm_q <= 1'b0;
+      inject_q <= 1'b0;
+    end else begin
+      if (ecc_inject.arm_bank) begin
+        arm_q <= 1'b1;
+        arm_double_q <= ecc_inject.double_bit;
+        arm_check_q <= ecc_inject.on_check;
+      end else if (apply_cycle && write_line && !sweep_active && !drop) begin
+        arm_q <= 1'b0;
+      end
+      inject_q <= apply_cycle && write_line && arm_q && !sweep_active && !drop;
+      inject_double_q <= arm_double_q;
+      inject_check_q <= arm_check_q;
+    end
+  end
+
+  // MACROS
+  sram_256x256 u_data (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (data_ce_q),
+    .we        (we_q),
+    .addr      (addr_q),
+    .wdata     (data_wdata),
+    .rdata     (data_rdata),
+    .bist      (bist),
+    .bist_fail (bist_fail[0])
+  );
+
+  sram_256x32 u_check (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (check_ce_q),
+    .we        (we_q),
+    .addr      (addr_q),
+    .wdata     (check_wdata),
+    .rdata     (check_rdata),
+    .bist      (bist),
+    .bist_fail (bist_fail[1])
+  );
+
+  sram_256x34 u_tag (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (tag_ce_q),
+    .we        (we_q),
+    .addr      (addr_q),
+    .wdata     (tag_wdata),
+    .rdata     (tag_rdata),
+    .bist      (bist),
+    .bist_fail (bist_fail[2])
+  );
+
+  // WRITE DATA
+  // Words read with an uncorrectable error go back with their stored check
+  // bits, so they still read as uncorrectable.
+  for (genvar w = 0; w < 4; w++) begin : gen_encode
+    logic [7:0] check;
+
+    secded72_encoder u_encoder (
+      .data  (line_q[64 * w +: 64]),
+      .check (check)
+    );
+
+    assign encoded_check[8 * w +: 8] = bad_q[w] ? raw_check_q[8 * w +: 8] : check;
+  end
+
+  // INJECTED ERRORS
+  assign inject_flip = {inject_double_q, 1'b1};
+
+  always_comb begin
+    data_wdata = line_q;
+    check_wdata = encoded_check;
+    if (inject_q && inject_check_q) begin
+      check_wdata[1:0] = encoded_check[1:0] ^ inject_flip;
+    end else if (inject_q) begin
+      data_wdata[1:0] = line_q[1:0] ^ inject_flip;
+    end
+  end
+
+  assign tag_wdata = sweep_write_q ? '0 : tag_q;
+
+  // CORRECT STAGE
+  for (genvar w = 0; w < 4; w++) begin : gen_decode
+    secded72_decoder u_decoder (
+      .data          (data_rdata[64 * w +: 64]),
+      .check         (check_rdata[8 * w +: 8]),
+      .data_out      (corrected_line[64 * w +: 64]),
+      .corrected     (word_corrected[w]),
+      .uncorrectable (word_uncorrectable[w])
+    );
+  end
+
+  // The read in the cycle before this one missed the write of the operation
+  // ahead, so that write's line and tag are used instead. A flush does not
+  // take a newer epoch's write, which must stay out of the closed epoch.
+  assign write_newer = write_line_q && write_epoch_q != closed_epoch;
+  assign same_index_write = write_q && addr_q == p1_index;
+  assign forward = same_index_write && !(p1_kind == KIND_FLUSH && write_newer);
+
+  always_comb begin
+    if (p1_kind == KIND_FILL) begin
+      line_next = landing_data;
+      tag_next = '0;
+      tag_next[TAG_VALID_BIT] = 1'b1;
+      tag_next[TAG_LINE_TAG_LSB +: LINE_TAG_W] = p1_line_tag;
+      bad_next = 4'd0;
+      raw_check_next = check_rdata;
+    end else if (forward) begin
+      line_next = line_q;
+      tag_next = tag_q;
+      bad_next = bad_q;
+      raw_check_next = raw_check_q;
+    end else begin
+      line_next = corrected_line;
+      tag_next = tag_rdata;
+      bad_next = word_uncorrectable;
+      raw_check_next = check_rdata;
+    end
+  end
+
+  assign next_valid = tag_next[TAG_VALID_BIT];
+  assign next_dirty = next_valid && tag_next[TAG_DIRTY_BIT];
+  assign next_epoch = tag_next[TAG_EPOCH_LSB +: 3];
+  assign hit = next_valid && tag_next[TAG_LINE_TAG_LSB +: LINE_TAG_W] == p1_line_tag;
+  assign join_miss = p1_kind == KIND_QUEUE && miss_match;
+  assign bad_target = bad_next[p1_word];
+  assign dirty_closed = next_dirty && next_epoch == closed_epoch[2:0];
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n || drop) begin
+      p2_valid <= 1'b0;
+    end else begin
+      p2_valid <= parity_q && p1_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (parity_q && p1_valid) begin
+      p2_kind <= p1_kind;
+      p2_slot <= p1_slot;
+      p2_atomic <= p1_atomic;
+      p2_hit <= hit;
+      p2_join <= join_miss;
+      p2_bad <= bad_target;
+      p2_cow <= p1_atomic_kind && !join_miss && hit && !bad_target && dirty_closed &&
+                p1_atomic.epoch != closed_epoch;
+      p2_victim <= p1_atomic_kind && !join_miss && !hit && next_dirty;
+      p2_flush_push <= !p1_atomic_kind && dirty_closed;
+      p2_flush_clean <= !p1_atomic_kind && dirty_closed && !(same_index_write && write_newer);
+    end
+  end
+
+  // ECC EVENTS
+  assign read_reported = parity_q && p1_valid && p1_kind != KIND_FILL && !forward &&
+                         tag_rdata[TAG_VALID_BIT];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corrected <= 1'b0;
+      uncorrectable <= 1'b0;
+    end else begin
+      corrected <= read_reported && word_corrected != 4'd0;
+      uncorrectable <= read_reported && word_uncorrectable != 4'd0;
+    end
+  end
+
+  // APPLY STAGE
+  assign p2_index = index_of(p2_atomic.word_addr);
+  assign p2_word = p2_atomic.word_addr[1:0];
+
+  always_comb begin
+    case (p2_atomic.op)
+      OP_FETCH_ADD:    new_word = old_q + p2_atomic.operand;
+      OP_SWAP:         new_word = p2_atomic.operand;
+      OP_COMPARE_SWAP: new_word = old_q == p2_atomic.compare ? p2_atomic.operand : old_q;
+      default:         new_word = old_q;
+    endcase
+  end
+
+  // A flush read of this index in the read stage now pushes the line as it
+  // stood before this write, so the copy on write is left to it.
+  assign flush_reading = p1_valid && p1_kind == KIND_FLUSH && p1_index == p2_index;
+
+  // The entry held for a flush in the read stage is not given to an atomic.
+  assign push_space = push_count + {1'b0, p1_valid && p1_kind == KIND_FLUSH} < 2'd2;
+  assign retry = p2_valid && ((p2_cow && !flush_reading) || p2_victim) && !push_space;
+  assign cow_push = p2_valid && p2_cow && !flush_reading && push_space;
+  assign victim_push = p2_valid && p2_victim && push_space;
+
+  assign complete = p2_valid && p2_kind != KIND_FLUSH && !p2_join && p2_hit && !retry;
+  assign write_line = complete && !p2_bad;
+  assign tag_clean = victim_push || (p2_valid && p2_kind == KIND_FLUSH && p2_flush_clean);
+
+  // The tag keeps three epoch bits. A dirty line is never more than two
+  // epochs behind the open one, so the full number is recovered from it.
+  assign victim_age = open_epoch[2:0] - tag_q[TAG_EPOCH_LSB +: 3];
+  assign victim_epoch = open_epoch - {5'd0, victim_age};
+
+  assign push_enq = cow_push || victim_push ||
+                    (p2_valid && p2_kind == KIND_FLUSH && p2_flush_push);
+  assign push_enq_epoch = p2_victim ? victim_epoch : closed_epoch;
+
+  // The line and tag registers hold the read line through apply, then the
+  // written line through the write cycle, where the next read forwards it.
+  always_ff @(posedge gclk) begin
+    if (parity_q && p1_valid) begin
+      line_q <= line_next;
+      tag_q <= tag_next;
+      bad_q <= bad_next;
+      raw_check_q <= raw_check_next;
+      old_q <= line_next[64 * p1_word +: 64];
+    end else if (apply_cycle && write_line) begin
+      line_q[64 * p2_word +: 64] <= new_word;
+      tag_q[TAG_DIRTY_BIT] <= 1'b1;
+      tag_q[TAG_EPOCH_LSB +: 3] <= p2_atomic.epoch[2:0];
+    end else if (apply_cycle && tag_clean) begin
+      tag_q[TAG_DIRTY_BIT] <= 1'b0;
+    end
+  end
+
+  // DIRTY MAPS
+  assign map_set = apply_cycle && write_line &&
+                   !(flush_reading && p2_atomic.epoch == closed_epoch);
+  assign map_clear = apply_cycle && (cow_push || victim_push);
+  assign map_clear_parity = p2_victim ? tag_q[TAG_EPOCH_LSB] : closed_epoch[0];
+
+  bank_flush u_flush (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .drop            (drop),
+    .close_valid     (close_valid),
+    .close_epoch     (close_epoch),
+    .take            (take_flush),
+    .apply_index     (p2_index),
+    .set_valid       (map_set),
+    .set_parity      (p2_atomic.epoch[0]),
+    .clear_valid     (map_clear),
+    .clear_parity    (map_clear_parity),
+    .holds_closed    (holds_closed),
+    .closed_epoch    (closed_epoch),
+    .pending         (flush_pending),
+    .candidate_valid (flush_candidate_valid),
+    .candidate_index (flush_candidate_index),
+    .flushed_epoch   (flushed_epoch)
+  );
+
+  assign holds_closed = queue_holds || miss_holds || push_holds ||
+                        (p1_valid && (p1_kind == KIND_FLUSH || p1_atomic.epoch == closed_epoch)) ||
+                        (p2_valid && (p2_kind == KIND_FLUSH || p2_atomic.epoch == closed_epoch));
+
+  // MISS BUFFER
+  bank_miss_buffer u_miss (
+    .clk             (gclk),
+    .rst_n           (rst_n),
+    .test_mode       (test_mode),
+    .drop            (drop),
+    .alloc_valid     (apply_cycle && p2_valid && p2_kind == KIND_QUEUE &&
+                      (p2_join || !p2_hit || retry)),
+    .alloc_leader    (!p2_join && !retry),
+    .alloc_atomic    (p2_atomic),
+    .resolve_valid   (apply_cycle && p2_valid && (p2_kind == KIND_MISS || p2_kind == KIND_FILL)),
+    .resolve_slot    (p2_slot),
+    .resolve_miss    (!p2_hit && !retry),
+    .resolve_retry   (retry),
+    .issue_valid     (miss_issue_valid),
+    .issue_fill      (miss_issue_fill),
+    .issue_slot      (miss_issue_slot),
+    .issue_atomic    (miss_issue_atomic),
+    .issue_take      (take_miss),
+    .query_index     (p1_index),
+    .query_match     (miss_match),
+    .fill_req_valid  (fill_req_valid),
+    .fill_req_line   (fill_req_line),
+    .fill_req_slot   (fill_req_slot),
+    .fill_req_ready  (fill_req_ready),
+    .push_line_valid (push_line_valid),
+    .push_line       (push_lines),
+    .fill_valid      (fill_valid),
+    .fill_slot       (fill_slot),
+    .fill_data       (fill_data),
+    .landing_slot    (p1_slot),
+    .landing_data    (landing_data),
+    .count           (miss_count),
+    .closed_epoch    (closed_epoch),
+    .holds_closed    (miss_holds)
+  );
+
+  // PUSH BUFFER
+  bank_push_buffer u_push (
+    .clk          (gclk),
+    .rst_n        (rst_n),
+    .drop         (drop),
+    .enq_valid    (apply_cycle && push_enq),
+    .enq_line     ({tag_q[TAG_LINE_TAG_LSB +: LINE_TAG_W], p2_index, BANK_W'(BANK)}),
+    .enq_data     (line_q),
+    .enq_epoch    (push_enq_epoch),
+    .push_valid   (push_valid),
+    .push_line    (push_line),
+    .push_data    (push_data),
+    .push_epoch   (push_epoch),
+    .push_ready   (push_ready),
+    .count        (push_count),
+    .line_valid   (push_line_valid),
+    .line         (push_lines),
+    .closed_epoch (closed_epoch),
+    .holds_closed (push_holds)
+  );
+
+  // RESPONSES
+  assign rsp_enq = apply_cycle && complete && p2_atomic.respond;
+
+  always_comb begin
+    rsp_enq_response.value = old_q;
+    rsp_enq_response.rtag = p2_atomic.rtag;
+    rsp_enq_response.seq = p2_atomic.seq;
+    if (p2_bad) begin
+      rsp_enq_response.status = STATUS_DATA_ERROR;
+    end else if (p2_atomic.replay) begin
+      rsp_enq_response.status = STATUS_REPLAYED;
+    end else begin
+      rsp_enq_response.status = STATUS_OK;
+    end
+  end
+
+  bank_response_fifo #(.DEPTH(RSP_DEPTH)) u_rsp (
+    .clk          (gclk),
+    .rst_n        (rst_n),
+    .drop         (drop),
+    .enq_valid    (rsp_enq),
+    .enq_port     (p2_atomic.port),
+    .enq_response (rsp_enq_response),
+    .rsp_valid    (rsp_valid),
+    .rsp_port     (rsp_port),
+    .rsp          (rsp),
+    .rsp_ready    (rsp_ready),
+    .count        (rsp_count)
+  );
+
+  // CREDIT RETURN
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dequeue <= 1'b0;
+    end else begin
+      dequeue <= take_queue;
+    end
+  end
+
+endmodule
