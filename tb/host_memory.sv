@@ -227,8 +227,8 @@ module host_memory
     if (too_early()) begin
       fail($sformatf("fill request for line %h before the discard after a reset or power loss", line));
     end
-    if (id[4:2] != line[2:0]) begin
-      fail($sformatf("fill id %h names bank %0d, line %h is in bank %0d", id, id[4:2], line, line[2:0]));
+    if (int'(id[4:2]) != bank_of_line(line)) begin
+      fail($sformatf("fill id %h names bank %0d, line %h is in bank %0d", id, id[4:2], line, bank_of_line(line)));
     end
     if (fill_outstanding[id]) begin
       fail($sformatf("fill id %h reused before its data came back", id));

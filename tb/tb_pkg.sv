@@ -50,7 +50,7 @@ package tb_pkg;
   localparam int IRQ_UNCORRECTABLE = 1;
 
   localparam logic [15:0] EPOCH_INTERVAL_RESET = 16'd100;
-  localparam logic [31:0] ID_VALUE = 32'h5741_0108;
+  localparam logic [31:0] ID_VALUE = 32'h5741_0100 | 32'(NUM_BANKS);
   localparam int BIST_CYCLES = 2562;
   localparam int NUM_MACROS = 3 * NUM_BANKS + 4;
 
@@ -74,13 +74,18 @@ package tb_pkg;
     return word_addr[WORD_ADDR_W-1:2];
   endfunction
 
+  // A bank number above the design's bank count wraps onto its banks.
   function automatic line_addr_t make_line(int bank, int index, int line_tag);
     line_addr_t line;
     line = '0;
-    line[2:0] = 3'(bank);
-    line[10:3] = 8'(index);
-    line[LINE_ADDR_W-1:11] = (LINE_ADDR_W - 11)'(line_tag);
+    line[BANK_W-1:0] = BANK_W'(bank % NUM_BANKS);
+    line[BANK_W +: INDEX_W] = INDEX_W'(index);
+    line[LINE_ADDR_W-1:BANK_W+INDEX_W] = (LINE_ADDR_W - BANK_W - INDEX_W)'(line_tag);
     return line;
+  endfunction
+
+  function automatic int bank_of_line(line_addr_t line);
+    return int'(line[BANK_W-1:0]);
   endfunction
 
   // Host memory starts from a fixed pattern of the address, so that a lost or
