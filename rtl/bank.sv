@@ -260,12 +260,10 @@ module bank
   );
 
   // ISSUE
-  // A flush reserves its push buffer entry at issue. An atomic that finds no
-  // entry free at apply parks in the miss buffer and retries, so atomics that
-  // push nothing never wait for the write channel. Issue still reserves
-  // response room for every atomic and a miss slot for every queue atomic.
-  // Parked atomics go first, because after a close most of them wait for a
-  // copy on write; the flush and the queue then share the slots in turn.
+  // A flush reserves its push buffer entry at issue. An atomic that finds
+  // none free at apply parks in the miss buffer and retries, so an atomic
+  // that pushes nothing never waits for the write channel. Parked atomics
+  // issue first, since after a close most of them wait for a copy on write.
   assign can_issue = parity_q && clock_on && sweep_done && !sweep_active && !drop && !bist.enable;
   assign push_room = push_count + {1'b0, p1_valid && p1_kind == KIND_FLUSH} < 2'd2;
   assign rsp_room = rsp_count + {2'b00, p1_valid && p1_kind != KIND_FLUSH} < 3'(RSP_DEPTH);

@@ -36,7 +36,6 @@ module bank_push_buffer
 
   assign pop = valid[0] && push_ready;
 
-  // Entry 0 takes the enqueue when it is empty or leaving with nothing behind it.
   assign first_free = !valid[0] || (pop && !valid[1]);
 
   always_ff @(posedge clk) begin
