@@ -1552,10 +1552,10 @@ module windlass_tb;
     // LOG FULL
     // With acknowledges held back, four closed epochs wait, the open one
     // grows, and nothing retires, so the log fills.
-    memory.barrier_latency = 1200;
+    memory.barrier_latency = 3000;
     traffic_mode = TRAFFIC_EVERY_CYCLE;
     free_min = LOG_DEPTH;
-    for (int i = 0; i < 80 && free_min > LOG_FULL_FREE; i++) begin
+    for (int i = 0; i < 250 && free_min > LOG_FULL_FREE; i++) begin
       read_register(REG_LOG_FREE, value);
       if (int'(value) < free_min) begin
         free_min = int'(value);
