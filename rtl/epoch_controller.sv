@@ -25,6 +25,7 @@ module epoch_controller
   output logic               barrier_req,
   output logic [EPOCH_W-1:0] barrier_epoch,
   input  logic               barrier_sent,
+  input  logic [SEQ_W-1:0]   answered_to,
 
   // DURABILITY
   input  logic               durable_valid,
@@ -210,13 +211,22 @@ module epoch_controller
 
   // BARRIER REQUEST
   // No barrier is asked for while a power loss is handled, because the
-  // closed epochs are forgotten when its discard is accepted.
+  // closed epochs are forgotten when its discard is accepted. A barrier also
+  // waits until every atomic of its epoch has been answered, because a
+  // response still held at the east port is dropped by a power loss, and
+  // the entry must then still be in the log for replay to answer it.
+  logic [SEQ_W-1:0] barrier_boundary;
+  logic             answered_through;
+
+  assign barrier_boundary = boundary_q[head_next + sent_next[1:0]];
+  assign answered_through = $signed(answered_to - barrier_boundary) >= 0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       barrier_req <= 1'b0;
       barrier_epoch <= '0;
     end else begin
-      barrier_req <= !pl_active && (sent_next + 3'(flushing_next)) < count_next;
+      barrier_req <= !pl_active && (sent_next + 3'(flushing_next)) < count_next && answered_through;
       barrier_epoch <= head_epoch_next + EPOCH_W'(sent_next);
     end
   end

@@ -18,6 +18,7 @@ module log_unit
   output logic                 read_done,
   output log_entry_t           read_entry,
   output logic                 read_answered,
+  output logic [SEQ_W-1:0]     answered_to,
   output logic                 read_uncorrectable,
   output logic [LOG_INDEX_W:0] free,
   output logic [SEQ_W-1:0]     tail,
@@ -264,6 +265,12 @@ module log_unit
     end
   end
 
+  // Replay skips an entry with a double error and can never answer it, so
+  // the read marks it answered to let the pointer below pass it.
+  logic skip_set;
+
+  assign skip_set = checked_q && |double_error;
+
   // No reset is needed because every entry clears its bit when appended.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LOG_DEPTH; i++) begin
@@ -271,9 +278,33 @@ module log_unit
           || (append_valid[1] && append_entry[1].seq[LOG_INDEX_W-1:0] == LOG_INDEX_W'(i))) begin
         answered_q[i] <= 1'b0;
       end else if ((set_valid_q[0] && set_index_q[0] == LOG_INDEX_W'(i))
-                   || (set_valid_q[1] && set_index_q[1] == LOG_INDEX_W'(i))) begin
+                   || (set_valid_q[1] && set_index_q[1] == LOG_INDEX_W'(i))
+                   || (skip_set && {read_index_q, read_way_q} == LOG_INDEX_W'(i))) begin
         answered_q[i] <= 1'b1;
       end
+    end
+  end
+
+  // ANSWERED POINTER
+  // Every entry from the tail up to answered_to_q has had its response. The
+  // epoch controller holds a barrier until this passes the epoch's boundary,
+  // so that no entry retires while its response can still be lost.
+  logic [SEQ_W-1:0] answered_to_q;
+  logic [SEQ_W-1:0] answered_next_seq;
+  logic             first_answered;
+  logic             second_answered;
+
+  assign answered_next_seq = answered_to_q + SEQ_W'(1);
+  assign first_answered = answered_to_q != head_q && answered_q[answered_to_q[LOG_INDEX_W-1:0]];
+  assign second_answered = answered_next_seq != head_q && answered_q[answered_next_seq[LOG_INDEX_W-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answered_to_q <= '0;
+    end else if ($signed(tail_q - answered_to_q) > 0) begin
+      answered_to_q <= tail_q;
+    end else begin
+      answered_to_q <= answered_to_q + SEQ_W'(first_answered) + SEQ_W'(first_answered && second_answered);
     end
   end
 
@@ -281,6 +312,7 @@ module log_unit
   assign read_done = done_q;
   assign read_entry = entry_q;
   assign read_answered = read_answered_q;
+  assign answered_to = answered_to_q;
   assign read_uncorrectable = uncorrectable_q;
   assign free = free_q;
   assign tail = tail_q;

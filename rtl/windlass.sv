@@ -148,6 +148,7 @@ module windlass
   logic        log_read_done;
   log_entry_t  log_read_entry;
   logic        log_read_answered;
+  logic [SEQ_W-1:0] log_answered_to;
   logic        log_read_uncorrectable;
 
   // LOG STATE
@@ -298,6 +299,7 @@ module windlass
     .read_done          (log_read_done),
     .read_entry         (log_read_entry),
     .read_answered      (log_read_answered),
+    .answered_to        (log_answered_to),
     .read_uncorrectable (log_read_uncorrectable),
     .free               (log_free),
     .tail               (log_tail),
@@ -458,6 +460,7 @@ module windlass
     .barrier_req        (barrier_req),
     .barrier_epoch      (barrier_epoch),
     .barrier_sent       (barrier_sent),
+    .answered_to        (log_answered_to),
     .durable_valid      (durable_valid),
     .durable_in_epoch   (durable_valid_epoch),
     .retire_valid       (retire_valid),

@@ -1212,6 +1212,26 @@ module windlass_tb;
     wait_recovered(3000);
     wait_cycles(150);
 
+    // RESPONSE HELD ACROSS A CLOSE
+    // Three atomics are applied while port 0 is stopped, so their responses
+    // wait in the east strip. Their epoch's acknowledge must wait for those
+    // responses, or the power loss would drop them after their log entries
+    // retired, and replay could never answer them.
+    stop_traffic();
+    wait_answered(3000);
+    rsp_ready_percent0 = 0;
+    for (int bank = 0; bank < 3; bank++) begin
+      send(0, OP_FETCH_ADD, word_of(make_line(bank, 70, 1), 0), 64'd1, '0);
+    end
+    wait_cycles(60);
+    force_close();
+    wait_cycles(300);
+    power_loss(40, pl_skew);
+    rsp_ready_percent0 = 100;
+    traffic_mode = TRAFFIC_RANDOM;
+    wait_recovered(3000);
+    wait_cycles(150);
+
     // BETWEEN BARRIER AND ACKNOWLEDGE
     target = memory.barriers_accepted + 1;
     wait_until_count(memory.barriers_accepted, target, 400, "barrier");
