@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it by reading, recomputed its budgets, and
 reported only faults they could show. No flow or simulation was run for the
 review. R1 to R13 are its findings. S1 to S6 are cases found in a second
-reading of the plan. The specification and the interface specification carry
-all the fixes below.
+reading of the plan. S7 to S10 are cases that the protocol models found beyond
+those, and their fix says whether the RTL carries it. The specification and
+the interface specification carry all the fixes below.
 
 A finding is serious when it loses or corrupts data, hangs the engine, or
 misses a target, and minor otherwise. Bench runs are named by their
@@ -91,8 +92,11 @@ misses a target, and minor otherwise. Bench runs are named by their
      - serious
      - Keep eight banks, correct the size from trial synthesis, narrow stored
        fields past 105,000 synthesized cells, and harden the bank as a
-       partition if sign-off still does not fit.
-     - trial synthesis record in runs/
+       partition if sign-off still does not fit. Trial synthesis then gave
+       about twice the planned size at eight banks, so the engine has four
+       banks. The throughput target is open, and its path is eight banks with
+       the bank hardened as a partition (specification, section Size).
+     - trial synthesis record in runs/, ``+test=workload``
    * - R9
      - At each close about 61 of the 64 working-set lines need a copy on write
        through one write channel. Atomics stall at apply, the count gives
@@ -188,3 +192,46 @@ misses a target, and minor otherwise. Bench runs are named by their
        unanswered entries with status REPLAYED.
      - ``make model``, ``+test=powerloss`` (one response per accepted
        request)
+   * - S7
+     - Memory loses power before ``pl_fail`` reaches the engine. It answers
+       a fill of line A from its durable image, which lacks a write of A that
+       it had accepted, and the next atomic on A gets a stale old value.
+     - serious
+     - From its power-loss instant until it accepts the discard, memory takes
+       and answers no fill, and the instant comes before ``pl_fail`` falls.
+       This is a rule of the host memory contract and needs no change in the
+       engine. Open in the testbench, whose memory model still takes and
+       answers fills after its power-loss instant.
+     - ``make model``, reference case
+       ``test_old_value_ignores_memory_side_power_loss``
+   * - S8
+     - Epoch E is acknowledged and its log entries retire while a response of
+       E is still held at an east port. A power loss drops the response, and
+       the replay no longer holds the atomic, so it is never answered.
+     - serious
+     - E's barrier waits until every atomic below E's boundary has been
+       answered, which the log's answered pointer shows. Implemented in the
+       log and the epoch controller.
+     - ``make model``, ``+test=powerloss`` (port 0 held across a close),
+       reference case ``test_barrier_waits_for_every_response_of_its_epoch``
+   * - S9
+     - With the write channel stalled, a staged flush write, a victim and a
+       second flush read fill the push buffer, and the next flush read reaches
+       apply with no free entry.
+     - serious
+     - A flush read reserves its push buffer entry at issue. An atomic that
+       needs a push without room parks in the miss buffer and retries.
+       Implemented in the bank. The pipeline model checks the stricter form
+       in which every read slot reserves an entry.
+     - ``make model``, ``+test=backpressure`` (write channel held off)
+   * - S10
+     - An atomic of the closed epoch sets the map bit of line C again in the
+       cycle in which the flush read of C issues. The stale bit makes a later
+       flush read push C with a newer epoch's update as the closed epoch's.
+     - serious
+     - A flush read pushes a line and marks it clean only if its tag is dirty
+       in the flushed epoch. The bank also leaves the bit clear for an atomic
+       of the closed epoch under a flush read of its index. Implemented in the
+       bank.
+     - ``make model-deep``, reference case
+       ``test_flush_skips_line_dirty_in_newer_epoch``

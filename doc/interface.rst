@@ -105,7 +105,7 @@ their row.
      - out
      - 5
      - clk
-     - fill id, {bank[2:0], miss slot[1:0]}
+     - fill id, {0, bank[1:0], miss slot[1:0]}
    * - ``mem_fill_valid``
      - in
      - 1
@@ -327,12 +327,12 @@ Address mapping
      - zero
    * - [4:3]
      - word within the 32-byte line
-   * - [7:5]
+   * - [6:5]
      - bank
-   * - [15:8]
+   * - [14:7]
      - line index within the bank (256 lines)
-   * - [43:16]
-     - line tag
+   * - [43:15]
+     - line tag (29 bits)
    * - [43:5]
      - line address on the memory port
 
@@ -380,14 +380,16 @@ Memory port
 Fills
 ~~~~~
 
-- A fill request carries the line address and a fill id {bank, miss slot}. At
-  most one fill is outstanding per id, so at most 32 fills are outstanding.
-  An id is used again only after its fill data has arrived.
+- A fill request carries the line address and a fill id {0, bank, miss slot}.
+  At most one fill is outstanding per id, so at most 16 fills are
+  outstanding. An id is used again only after its fill data has arrived, or
+  after the discard that follows a core reset or a power loss.
 - The engine requests a fill of a line only after each write of that line
   that it has produced has been accepted on the write channel.
 - Memory answers each accepted fill request once, with one beat carrying the
-  id and the whole line. Answers may come in any order and at any latency of
-  at least one cycle, at most one a cycle.
+  id and the whole line, unless its power-loss instant cancels the request
+  (section Host memory contract). Answers may come in any order and at any
+  latency of at least one cycle, at most one a cycle.
 
 Write channel
 ~~~~~~~~~~~~~
@@ -413,6 +415,8 @@ Write channel
 - Fields that a command does not use are ignored by memory.
 - The engine sends all writes tagged E before E's barrier, and barriers in
   epoch order.
+- E's barrier goes out only after every atomic below E's boundary has been
+  answered on its east port.
 - Writes of one line come in epoch order. A write tagged E carries no update
   of a later epoch, and the last write of a line tagged E carries the line's
   value at E's boundary.
@@ -455,9 +459,10 @@ them.
 - Writes tagged E become durable together at E's acknowledge.
 - Memory has a power-loss instant of its own, at some time while
   ``pl_fail`` is high. At that instant it keeps only durable data, and it
-  cancels the barriers it has not acknowledged. From then until it accepts a
-  discard, it drops all writes and barriers. A barrier acknowledged before
-  the instant is durable.
+  cancels the barriers it has not acknowledged and the fills it has not
+  answered. From then until it accepts a discard, it drops all writes and
+  barriers and accepts no fill request. A barrier acknowledged before the
+  instant is durable.
 - Memory holds ``mem_wr_ready`` low for a discard until every earlier fill
   request and barrier has been answered or cancelled. Accepting the discard
   drops every accepted write whose epoch has no accepted barrier.
@@ -612,9 +617,9 @@ Errors
   Its request gets no REPLAYED response and its update is lost.
 - DATA_ERROR takes precedence over REPLAYED.
 - Errors can be injected through the register map. An armed bank injection
-  flips bit 0, and bit 1 for a double error, of word 0 of the next line
-  written, in the data or in the check bits. An armed log injection does the
-  same to the first macro word of the next append.
+  flips bit 0, and bit 1 for a double error, of word 0 of the next line that
+  each bank writes, in the data or in the check bits. An armed log injection
+  does the same to the first macro word of the next append.
 
 Latency and throughput
 ----------------------
@@ -683,6 +688,11 @@ Colliding requests
      - The atomic belongs to the epoch stamped on it. The close falls between
        two sequence numbers, and the closed epoch's durable image holds
        exactly the atomics below that boundary.
+   * - A held response against its epoch's barrier
+     - The barrier waits until the response has left (section Write
+       channel), so a response held back by ``rsp*_ready`` delays the
+       epoch's acknowledge. A power loss before the response leaves replays
+       the atomic and answers it with status REPLAYED.
    * - A power loss against an acknowledge
      - The acknowledge is taken and retires its epoch, whether it arrives
        before or after ``pl_fail`` rises, and the epoch's atomics are not

@@ -252,8 +252,8 @@ The models needed these rules, beyond the plan and its fixes:
   buffer.
 - The persist barrier of an epoch waits until every atomic of that epoch has
   been answered, that is until every answered bit below the epoch's boundary is
-  set. The log must give the epoch controller its oldest unanswered sequence
-  number, which the unit interfaces do not yet carry.
+  set. The log gives the epoch controller this as its answered pointer
+  (``answered_to`` in the unit interfaces).
 - Host memory, from its own power-loss instant until it accepts the discard,
   accepts no fill request and answers none that it holds. Its power-loss
   instant, if it has one, comes before `pl_fail` falls at the engine, because a
@@ -289,6 +289,11 @@ What the models leave out
   replay. The tag keeps the whole epoch number instead of three bits.
 - Neither model has ECC errors and the DATA_ERROR status, the BIST, the
   control registers, the fabric reset or clock crossings.
+- The RTL differs from the pipeline model in two rules, which no model
+  checks. Only a flush read reserves a push buffer entry at issue, and an
+  atomic that finds no entry at apply parks in the miss buffer and retries.
+  A flush read that finds no free entry gives its read slot to a queued
+  atomic.
 
 Reference model
 ---------------

@@ -37,7 +37,7 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x5741_0108
+     - 0x5741_0104
      - [31:16] 0x5741, [15:8] version 1, [7:0] number of banks
    * - 0x004
      - CONTROL
@@ -68,7 +68,7 @@ Register map
      - BIST_FAIL
      - RO
      - 0
-     - [27:0] one fail flag per macro, valid while BIST_DONE is set
+     - [15:0] one fail flag per macro, valid while BIST_DONE is set
    * - 0x01C
      - IRQ_STATUS
      - W1C
@@ -134,7 +134,8 @@ STATUS
      - Last durable epoch
    * - [18:16]
      - REPLAY_STATE
-     - State of the reset and power-loss sequencer
+     - Phase of the reset and power-loss sequence, coded as in the unit
+       interfaces (section replay_unit)
    * - 20
      - BIST_BUSY
      - A BIST run is going
@@ -234,7 +235,7 @@ late can stretch it to 10. The bounds below allow two or three round trips.
 Memory BIST
 -----------
 
-The BIST runs March C- on all 28 macros at once: up(w0), up(r0 w1), up(r1
+The BIST runs March C- on all 16 macros at once: up(w0), up(r0 w1), up(r1
 w0), down(r0 w1), down(r1 w0), up(r0), one operation per ``clk`` cycle.
 
 - The start pulse is taken only if the engine is idle and no run is going.
@@ -246,8 +247,8 @@ w0), down(r0 w1), down(r1 w0), up(r0), one operation per ``clk`` cycle.
   should be measured from the CONTROL write.
 - Each wrapper compares its read data in the cycle after the read and keeps a
   sticky fail flag, which the start clears. BIST_FAIL bit 3b is the data
-  macro of bank b, 3b+1 its check-bit macro, 3b+2 its tag macro, and bits 24
-  to 27 are the log macros.
+  macro of bank b, 3b+1 its check-bit macro, 3b+2 its tag macro, and bit
+  12+2w+h is log macro h (0 low half, 1 high half) of way w.
 - A run leaves every word zero, so every tag reads invalid afterwards.
 - The west ports stay closed while the BIST runs.
 

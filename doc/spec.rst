@@ -4,7 +4,7 @@ Windlass-AUE specification
 Windlass-AUE applies remote one-sided atomics for a persistent-memory
 SmartNIC. Two west ports take fetch-add, swap and compare-swap requests on
 64-bit words from the receive transport. The engine numbers each request,
-appends it to an ordered log and applies it in one of eight write-back banks.
+appends it to an ordered log and applies it in one of four write-back banks.
 The old value goes back on the east response port that pairs with the
 request's west port. Dirty lines reach host memory in durability epochs over
 the east memory port, and after a power loss the log lets the engine rebuild
@@ -20,72 +20,103 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 44 18 18
+   :widths: 22 50 28
 
    * - Unit
      - Function
      - Storage
-     - Cells (estimate)
    * - ``request_intake`` (2)
      - West port register, two-entry skid buffer, field checks
      - 2 x 3 x 256 b flops
-     - 2 x 1,200
    * - ``sequencer``
      - Sequence and epoch stamp, bank steering, log-space stall, close marker
      -
-     - 2,000
    * - ``log_unit``
      - SEC-DED encode, two appends a cycle, replay reads, retire pointer,
-       answered bits
+       answered bits and answered pointer
      - 4 x 256x128, 512 flops
-     - 3,500
-   * - ``bank`` (8)
+   * - ``bank`` (4)
      - Queue, read, correct, apply, write back, miss buffer, flush engine,
-       push buffer
-     - 256x256, 256x32, 256x34
-     - 8 x 9,500
+       push buffer, response buffer
+     - 256x256, 256x32, 256x34, 4 x 256 b landing registers, 2 x 256 b
+       dirty maps
    * - ``response_arbiter`` (2)
      - Collects old values from all banks for one east port
      -
-     - 2 x 900
    * - ``memory_port``
      - Fill requests and fill data, write channel, barrier, discard,
        durability acknowledge
      -
-     - 2,500
    * - ``epoch_controller``
      - Epoch timer and close, flush progress, barrier, retire on acknowledge
      -
-     - 1,200
    * - ``replay_unit``
      - Reset and power-loss sequence, tag sweep, log replay
      -
-     - 800
    * - ``mbist``
-     - March C- on all 28 macros, started and read over AHB
+     - March C- on all 16 macros, started and read over AHB
      -
-     - 4,500
    * - ``control_regs``
      - AHB-Lite slave, registers, clock-domain crossings
      -
-     - 1,800
-
-The units add up to about 97,000 synthesized cells. Kept registers and hold
-buffers bring the placed count to between 108,000 and 115,000 (estimate),
-above the 85,000 placed cells of the statement of work. Sign-off fits up to
-about 110,000 synthesized cells in one level.
-
-The bank count ``NUM_BANKS`` (4 or 8) is the sizing parameter. We plan on 8,
-which gives the 28 macros and the throughput, because four banks offer two
-read slots a cycle for two atomics and reach only about 1,790 atomics per
-1000 cycles. Trial synthesis sets the real cell count and the outline. Past
-about 105,000 synthesized cells we first narrow the stored fields, and if that
-is not enough the bank becomes a hardened partition.
 
 Macros, clock gates and synchronizers are used only through the wrappers
 ``sram_256x128``, ``sram_256x256``, ``sram_256x32``, ``sram_256x34``,
 ``clock_gate``, ``sync_bit`` and ``reset_sync``. Each macro wrapper holds the
 macro, its clock gate and its BIST multiplexer.
+
+Size
+----
+
+The bank count ``NUM_BANKS`` in the package is the sizing parameter. The
+statement of work accepts four to eight banks after trial synthesis. We had
+planned on eight banks at about 97,000 synthesized cells. Trial synthesis of
+the full RTL gave the figures below, and sign-off fits about 110,000
+synthesized cells on one level on this machine.
+
+.. list-table:: Trial synthesis
+   :header-rows: 1
+   :widths: 12 22 18 18 30
+
+   * - Banks
+     - Inferred clock gates
+     - Cells
+     - Registers
+     - Area with macros (um2)
+   * - 8
+     - no
+     - 210,164
+     - 46,594
+     - 63,960
+   * - 8
+     - yes
+     - 172,987
+     - 46,594
+     - 60,734
+   * - 4
+     - yes
+     - 94,804
+     - 25,542
+     - 34,471
+
+Eight banks come to about twice the planned size, and past what sign-off fits
+even with inferred clock gates. We therefore build four banks, with 16 macros
+instead of 28. Four banks are still above the statement's figure of about
+85,000 placed cells. The placed count is kept with the layout results (section
+Status of the figures).
+
+Four banks cost throughput. An atomic holds its bank for two cycles, so four
+banks give a read-slot capacity of exactly two atomics a cycle, which is all
+that the two west ports offer in the workload. Every read slot that carries no
+new atomic (a flush read, a retried atomic, or a slot left idle because the
+requests of a cycle went to one bank) is lost to throughput. The workload run
+gives about 970 to 1,012 atomics per 1000 cycles against the target in the
+interface specification (section Latency and throughput). Eight banks gave
+1,206 at first, and 1,633 after the bank parked atomics that find the push
+buffer full.
+
+The throughput target is therefore open. The path to it is eight banks with the
+bank hardened as a partition, the fallback for size in the design review (R8).
 
 Request path
 ------------
@@ -137,16 +168,19 @@ The sequencer takes requests in the order they were accepted, west0 before
 west1 within a cycle, and stamps each with the next sequence number and the
 open epoch. Each intake head ages while it waits, so the order survives a
 stall. A request is taken only when its bank has a queue credit and the log
-has room. The log keeps a reserve of free entries at least as large as what
-the two intakes can hold, and the sequencer uses that reserve only while a
-power loss is handled. An accepted request therefore always finds a log
-entry, even when a power loss arrives with the log full.
+has room. The west ports close while the free log entries are fewer than a
+reserve. After the ports close, at most ten more requests reach the log (two
+cycles of both ports, both skid buffers and one cycle of takes), and the
+reserve covers them. An accepted request therefore always finds a log entry,
+even when a power loss arrives with the log nearly full and nothing retires.
+The unit interfaces give the size of the reserve.
 
 A log entry holds opcode, word address, operand, compare value, sequence
 number, epoch, west port and request tag. That is 240 bits, stored as two
 120-bit halves with 8 check bits each. One answered flop per entry is set when
-the entry's east response leaves and cleared by the entry's append. An entry
-stays live until its epoch is acknowledged.
+the entry's east response leaves and cleared by the entry's append. The log
+also keeps an answered pointer, below which every live entry has been
+answered. An entry stays live until its epoch is acknowledged.
 
 Bank pipeline
 -------------
@@ -158,9 +192,11 @@ specification (section Address mapping). All hazards in a bank are keyed by
 line index, because a direct-mapped bank replaces whatever line holds the
 index.
 
-- Issue takes the oldest entry of a four-entry queue. A bank reads only in
-  even cycles and writes only in odd cycles, so an atomic holds the single
-  macro port for two cycles, with its read in cycle c and its write in c+3.
+- Issue starts one operation in every other cycle. Parked atomics from the
+  miss buffer go first, and a flush read and the oldest entry of the
+  four-entry queue take turns when both wait. A bank reads only in even
+  cycles and writes only in odd cycles, so an atomic holds the single macro
+  port for two cycles, with its read in cycle c and its write in c+3.
 - Correct captures the macro outputs in the cycle after the read and in no
   other cycle, because a macro's output is undefined after a cycle without
   enable. It corrects all four 64-bit words and compares the tag.
@@ -173,25 +209,34 @@ index.
   word read with an uncorrectable error goes back with its stored check bits,
   so the error stays visible, and an atomic on that word is not applied.
 
-A miss parks the atomic in a four-entry miss buffer and requests a fill.
-Later atomics whose index matches a pending miss join the buffer behind it,
-in order and whatever their tag. Hits to other indexes go ahead. A dirty
-victim goes to the push buffer with its epoch before the fill data is
-written. A full miss buffer stalls the queue.
+A miss parks the atomic in a four-entry miss buffer at apply. If the line in
+the index is dirty, the atomic pushes it as the victim with its epoch and
+marks it clean in its write slot, and the miss buffer then requests the fill.
+Later atomics whose index matches a parked atomic join the buffer behind it,
+in order and whatever their tag, and hits to other indexes go ahead. Fill
+data waits in a landing register of its miss slot. The parked atomic then
+passes the pipeline again with the fill data in place of the macro read and
+writes the whole line. Atomics that joined it issue again in order once it
+has left. A full miss buffer stalls the queue, and so does a full response
+buffer (four responses a bank).
 
 The push buffer holds two lines with their address and epoch, so that a flush
 read, a victim or a copy on write does not wait for the write channel at
-apply. A bank holds a fill request while its push buffer holds a write of the
-same line, and the memory port holds a fill request while its staged write
-(the write channel output register) is of the same line, until the write
-channel has accepted that write. With the host memory contract this makes a
-fill return all writes of its line that the engine produced before it.
+apply. A flush read reserves its entry at issue. An atomic that needs an
+entry and finds none free at apply is parked in the miss buffer and retried,
+so it never holds the queue head. A bank holds a fill request while its push
+buffer holds a write of the same line, and the memory port holds a fill
+request while its staged write (the write channel output register) is of the
+same line, until the write channel has accepted that write. With the host
+memory contract this makes a fill return all writes of its line that the
+engine produced before it.
 
 Epochs and durability
 ---------------------
 
 The epoch controller closes the open epoch when ``EPOCH_INTERVAL`` core
-cycles have passed and the epoch holds at least one atomic, or at once on the
+cycles have passed since the last close and the epoch holds at least one
+atomic, or at once on the
 close command. Both come from AHB registers. Only one epoch is flushed at a
 time, so a close waits until the previous closed epoch is flushed in all
 banks.
@@ -211,10 +256,16 @@ rebuilds the full number from the open epoch.
 - The dirty maps, the flush command and the epoch bookkeeping sit outside the
   bank's coarse clock gate. A pending flush command opens the gate, so an idle
   bank still flushes.
-- The flush engine walks the closed epoch's map. While the map is not empty,
-  flush reads take every other read slot ahead of atomics. A flush read
-  pushes the line only if the line is dirty in the closed epoch, and a tag
-  write in the next write slot then marks the line clean.
+- The flush engine walks the closed epoch's map and clears each bit when it
+  issues the flush read. While the map is not empty, flush reads and queued
+  atomics take turns in the read slots. A flush read pushes the line only if
+  its tag is dirty in the closed epoch, and a tag write in the next write
+  slot then marks the line clean. Otherwise it pushes nothing and writes no
+  tag, because the search works on a registered map and can name a line that
+  was cleared a cycle before.
+- An atomic of the closed epoch that applies while the flush read of its
+  index is in its read stage does not set the map bit again, because that
+  flush read takes the atomic's line by forwarding.
 - A flush read takes the forwarded last-written line only if the atomic that
   wrote it belongs to the closed epoch. Otherwise the flush pushes the line as
   it stood before the newer epoch's write, and the clean-tag write is
@@ -229,11 +280,15 @@ and no write tagged with an epoch carries an update of a newer epoch.
 
 A bank reports epoch E flushed once it has received E's close marker, E's map
 is empty, and its queue, pipeline, miss buffer and push buffer hold nothing of
-E. When all banks have reported and the write channel has taken all of E's
-lines, the epoch controller sends a persist barrier for E. E's durability
-acknowledge retires the log entries below E's boundary. Epochs become durable
-in order. The interface specification (section Durability) gives the
-numbering and the number of closed epochs that may wait for an acknowledge.
+E. When all banks have reported and the log's answered pointer has passed E's
+boundary, the epoch controller asks for a persist barrier for E, which goes
+out behind every write staged before it. The barrier waits for the answers
+because a power loss drops a response that is still held at an east port, and
+the entry must then still be in the log for the replay to answer it. E's
+durability acknowledge retires the log entries below E's boundary. Epochs
+become durable in order. The interface specification (section Durability)
+gives the numbering and the number of closed epochs that may wait for an
+acknowledge.
 
 Power loss and replay
 ---------------------
@@ -247,9 +302,9 @@ again.
    already accepted are still stamped and logged, but none goes to a bank.
 #. While ``drop`` is high, the banks, the response arbiters and the memory
    port discard their queues, pipelines, miss buffers, push buffers, dirty
-   maps, held responses and staged writes. The banks write all tags invalid,
-   one index a cycle in all banks together, and ``drop`` falls when the sweep
-   is done.
+   maps, held responses and staged writes. Once the intakes and the sequencer
+   have drained into the log, the banks write all tags invalid, one index a
+   cycle in all banks together, and ``drop`` falls when the sweep is done.
 #. Durability acknowledges are still taken and still retire the log, because
    memory acknowledged them before its power-loss instant.
 #. Once ``pl_fail`` has fallen, the memory port sends a discard. Until memory
@@ -260,7 +315,8 @@ again.
    each to the sequencer with its original sequence number. The sequencer
    does not log them again. An entry whose answered bit is clear is answered
    with status REPLAYED, and an answered entry is applied without a response.
-   An entry with an uncorrectable error is skipped.
+   An entry with an uncorrectable error, or whose stored sequence number is
+   not its place in the log, is skipped.
 #. The replayed atomics are stamped with the epoch that was open at the power
    loss. The replay unit closes that epoch and reopens the west ports once its
    close marker has gone out.
@@ -282,22 +338,22 @@ Memories
      - two ways (even and odd sequence numbers), each two macros wide and 256
        entries deep
    * - ``fakeram7_256x256``
-     - 8
+     - 4
      - bank data
      - one 32-byte line per word
    * - ``fakeram7_256x32``
-     - 8
+     - 4
      - bank check bits
      - 8 check bits for each 64-bit word
    * - ``fakeram7_256x34``
-     - 8
+     - 4
      - bank tags
-     - valid, dirty, epoch (3 bits), line tag (28 bits), one spare bit
+     - valid, dirty, epoch (3 bits), line tag (29 bits)
 
 - A macro's enable is asserted only in a cycle that reads or writes it. The
   enable also gates the macro's clock in its wrapper, and it comes from a flop
   through at most two gates.
-- The BIST runs March C- on all 28 macros at once through the wrappers'
+- The BIST runs March C- on all 16 macros at once through the wrappers'
   multiplexers, and reports pass or fail for each macro. It ends with all
   words zero, so all tags read invalid afterwards. A start is refused while
   the engine is not idle or any epoch is not yet durable, and the west ports
@@ -388,8 +444,8 @@ Modes
   flops. Placement stitches them into 32 chains balanced to within one flop.
   A chain that passes between the two domains does so once, through a lockup
   latch.
-- About 21,500 flops of named storage (estimate) give chains of about 670
-  flops, which take about 6.7 us to shift.
+- The four-bank trial synthesis has 25,530 flops that scan replaces, which
+  gives chains of 797 or 798 flops and a shift of about 8 us.
 - ``scan_out`` is tied low in the RTL. The chains exist only in the netlist.
 
 Power intent
@@ -433,10 +489,15 @@ the interface specification (section Latency and throughput).
 Floorplan
 ---------
 
-The outline is long east-west, about 1.5:1, at 62% starting utilization
-counting macros and cells. Data flows from west to east. The intake, sequencer
-and log sit at the west end, the banks in the middle, and the response
-arbiters, memory port and epoch controller in an east strip.
+The outline is long east-west, about 1.5:1, at 62% utilization of the core by
+macros and cells. Data flows from west to east. The west ports enter through
+the centre band, the log macros sit at the west end of both macro rows, the
+banks in the middle, and the response arbiters, memory port and epoch
+controller in a strip at the east end. The floorplan script
+(``flow/floorplan.py``) places macros, keep-outs and pins from the synthesized
+netlist. The figures below come from the script run on the four-bank trial
+synthesis. The layout results are kept in the run records (``runs/``) and the
+README.
 
 .. list-table:: Macro area
    :header-rows: 1
@@ -452,142 +513,130 @@ arbiters, memory port and epoch controller in an east strip.
      - 5,618
    * - ``fakeram7_256x256``
      - 33.25 x 84
-     - 8
-     - 22,344
+     - 4
+     - 11,172
    * - ``fakeram7_256x32``
      - 8.36 x 42
-     - 8
-     - 2,809
+     - 4
+     - 1,404
    * - ``fakeram7_256x34``
      - 8.93 x 42
-     - 8
-     - 3,000
+     - 4
+     - 1,500
    * - Total
      -
-     - 28
-     - 33,771
+     - 16
+     - 19,695
 
-The named storage alone is about 21,500 flops at 0.36 um2, so we plan on
-about 15,000 um2 of cells until trial synthesis. The core is then
-(33,771 + 15,000) / 0.62 = 78,660 um2, which at 1.5:1 is about 344 x 230 um. The
-outline is frozen from the trial synthesis cell area with the same formula,
-and from then on it is one of the block's limits.
+The script counts each flop at the size of its scan flop, because scan
+replaces the flops before placement. For the trial netlist that gives
+16,983 um2 of standard cells (15,122 um2 as synthesized). The core is then
+(19,695 + 16,983) / 0.62 = 59,158 um2. At 1.5:1 and a whole number of rows
+(740 rows of 0.27 um) that is 296.1 x 199.8 um, with a 2.16 um margin to the
+die edge. The script sizes the outline from the netlist it is given, so the
+outline follows synthesis until RTL freeze fixes it as one of the block's
+limits.
 
 Rows
 ~~~~
 
-Two macro rows of 84 um sit against the north and south edges with a 2 um
-halo on each side. That leaves a centre band of 230 - 2 x (84 + 4) = 54 um,
-which is 200 cell rows. The band carries the request spine, the response and
-flush spines, most of the bank logic and the BIST controller.
-
-All macro pins are on one side edge on M4, so each macro faces a logic channel
-with its pin edge. Two banks share a channel, with the data macro of one
-(mirrored) on its west side and the check and tag macros of the next on its
-east side. The check macro (8.36 um) and the tag macro (8.93 um) are stacked
-to 84 um, with the tag macro nearest the band. The north row reads from west to
-east as follows, and the south row repeats it with ``LOG2``, ``LOG3`` and
-banks 4 to 7.
+Two macro rows of 84 um sit against the north and south edges of the core.
+That leaves a centre band of 199.8 - 2 x 84 = 31.8 um, and the script requires
+at least 24 um. All macro pins are on one side edge on M4, and each macro faces
+a channel of cells with its pin edge. A row reads from west to east as follows.
+The north row holds ``LOG0``, ``LOG1`` and banks 0 and 1, and the south row
+``LOG2``, ``LOG3`` and banks 2 and 3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 30 16 20
+   :widths: 40 30 30
 
    * - Column
-     - Pin side
+     - Pin edge faces
      - Width (um)
-     - x (um)
-   * - West strip (intake, sequencer, log, AHB slave)
+   * - First log macro
+     - log channel
+     - 16.72
+   * - Log channel
      -
-     - 20
-     - 0 to 20
-   * - ``LOG0``, ``LOG1``
-     - west strip, channel 0
-     - 34.44
-     - 22 to 56.44
-   * - Channel 0
+     - 16.00
+   * - Second log macro
+     - log channel
+     - 16.72
+   * - Bank A check and tag macros, stacked
+     - bank A channel
+     - 8.93
+   * - Bank A channel
      -
-     - 18
-     - 58.44 to 76.44
-   * - Bank 0 check and tag, bank 0 data
-     - channel 0, channel 1
-     - 43.18
-     - 78.44 to 121.62
-   * - Channel 1
+     - 71.14
+   * - Bank A data macro
+     - bank A channel
+     - 33.25
+   * - Bank B data macro, back to back with A
+     - bank B channel
+     - 33.25
+   * - Bank B channel
      -
-     - 18
-     - 123.62 to 141.62
-   * - Bank 1
-     - channel 1, channel 2
-     - 43.18
-     - 143.62 to 186.80
-   * - Channel 2
-     -
-     - 18
-     - 188.80 to 206.80
-   * - Bank 2
-     - channel 2, channel 3
-     - 43.18
-     - 208.80 to 251.98
-   * - Channel 3
-     -
-     - 18
-     - 253.98 to 271.98
-   * - Bank 3
-     - channel 3, east strip
-     - 43.18
-     - 273.98 to 317.16
+     - 71.14
+   * - Bank B check and tag macros, stacked
+     - bank B channel
+     - 8.93
    * - East strip (arbiters, memory port, epoch controller)
      -
-     - 24.84
-     - 319.16 to 344
+     - 20
 
 The sizes follow from these rules.
 
-- Halos are 2 um on pin sides, band sides, strip sides and edges. Macros
-  that meet back to back (``LOG0`` and ``LOG1``, each bank's check and tag
-  column and its data macro) are placed 1 um apart, and that gap is blocked
-  for cells.
-- A row segment narrower than 14 um beside a macro gets no tap cells, so
-  channels and strips are at least 14 um wide. We give each channel 18 um, for
-  about 650 macro-side flops of the two banks that face it.
-- The fixed widths add to 2 + 34.44 + 4 x (2 + 18 + 2) + 4 x 43.18 + 2 =
-  299.16 um. The remaining 44.84 um go to the west strip (20 um) and the east
-  strip (24.84 um).
-- Bank k has its check and tag pins in channel k and its data pins in
-  channel k+1, and its logic in the band below them, so a bank spans 65.18 um.
-- North-row macros are placed R0 (check, tag, ``LOG0``) and MY (data,
-  ``LOG1``). South-row macros are placed MX and R180. The read-data pins,
-  which are at the lower end of the pin edge in R0, then face the band in both
-  rows.
+- Every macro of a bank faces the same channel, where its read data, check
+  bits and tag meet at the decoder.
+- The log channel is at least 16 um, or wide enough for the log unit's cells
+  at 50% density. A channel holds two pin edges, their keep-outs and the hold
+  buffers between them, so no channel is narrower than 16 um.
+- The east strip is at least 20 um, or wide enough for its units' cells at 50%
+  density. The response arbiters, memory port and epoch controller are kept
+  in a placement region over it.
+- The two bank channels of a row share what is left of the core width:
+  (296.08 - 117.80 - 20 - 16) / 2 = 71.14 um, where 117.80 um is the macro
+  width of a row.
+- A soft blockage 3 um deep lies in front of every pin edge, so that global
+  placement leaves room for the hold buffers of the macro inputs and for the
+  pin wiring.
+- Each macro's pin column lies on an M5 track. Pins are on the west edge of a
+  macro placed R0. North-row macros are flipped in y (MX, or R180 where the
+  pins face east), so that their clock and address pins face the centre band.
+  South-row macros are placed R0, or MY where the pins face east.
 
 Pins
 ~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 48 38
+   :widths: 14 48 22 16
 
    * - Edge
      - Ports
-     - Layers and place
+     - Layers
+     - Pins
    * - West
-     - ``west0_*`` on the northern half, ``west1_*`` on the southern half
-     - M4 and M6, along the west strip
+     - ``west0_*`` and ``west1_*``, spread over the centre band
+     - M4 and M6
+     - 516
    * - East
-     - ``rsp0_*`` on the northern quarter, ``mem_*`` on the middle half,
-       ``rsp1_*`` on the southern quarter
-     - M4 and M6, along the east strip
+     - ``rsp0_*``, ``rsp1_*`` and ``mem_*``, spread over the whole edge
+     - M4 and M6
+     - 884
    * - North
-     - ``ahb_*``, ``hclk``, ``hresetn``, ``pl_fail`` over the west strip and
-       channel 0, ``scan_*`` and ``test_mode`` spread along the edge
-     - M5 and M7
+     - ``ahb_*``, ``pl_fail``, ``hclk``, ``hresetn``, ``test_mode`` and
+       ``scan_en`` over the east strip, and ``scan_in[k]`` and
+       ``scan_out[k]`` over the stripe of chain k
+     - M5 and M7, scan pins on M7
+     - 156
    * - South
      - ``clk`` and ``rst_n`` at the middle
-     - M5 and M7
+     - M7
+     - 2
 
-The east edge carries about 880 pins over 230 um and the west edge about 520,
-which on two layers is about one pin per ten tracks.
+Every pin lies on a track of its layer.
 
 Routing
 ~~~~~~~
@@ -600,11 +649,8 @@ over the macro rows on M6.
 
 The buses that join all banks (responses, pushed lines and fill requests) are
 written as AND-OR merges in bank order, so that placement can put each merge
-stage next to the banks it joins. About one merged line per row then crosses
-each cut. At the busiest cut, west of the east strip, that is about 1,450
-wires (estimate), against about 2,600 M6 tracks over the macro rows and about
-1,950 M4 and M6 tracks in the band. Eight separate bank buses would need about
-3,900.
+stage next to the banks it joins. The router's congestion figures are kept with
+the layout results.
 
 Power grid
 ~~~~~~~~~~
@@ -662,7 +708,7 @@ to 16 gate levels at that corner, and a 64-bit adder takes about half of it.
   output comes from a flop there, through at most the reset gate for readies
   and valids. ``rsp*_ready``, ``mem_rd_ready`` and ``mem_wr_ready`` steer only
   the output register of their port and its skid entry. They do not reach a
-  bank in the same cycle, because a bank can be 300 um away.
+  bank in the same cycle, because a bank can be more than 200 um away.
 - Buses that cross the outline (request spine, response spine, fill data,
   pushed lines) leave a flop and end in a flop, with at most one gate level at
   each end.
@@ -702,7 +748,8 @@ design.
   With the fill holds in the bank and the memory port, this orders a fill
   behind the write-back of the same line.
 - From its power-loss instant until it accepts the discard, memory drops
-  writes and barriers and acknowledges nothing new. An acknowledge given
+  writes and barriers, takes and answers no fill, and acknowledges nothing
+  new. The instant comes while ``pl_fail`` is high. An acknowledge given
   before that instant is durable, so the engine keeps taking acknowledges
   while it handles a power loss.
 - Memory accepts a discard only after answering or cancelling all earlier
@@ -715,16 +762,67 @@ Model-checked rules
 
 The epoch, durability, reset and replay rules above, and the bank pipeline
 with its tables, stalls and bypasses, are checked by two Murphi models at the
-smallest size at which requests collide. ``make model`` runs them. This
-section records the rules they check, what they found, what their writing
-needed us to decide, and what each model leaves out. No model results are
-recorded yet.
+smallest size at which requests collide. ``make model`` runs them. The
+protocol models document gives their sizes, runs and traces, and what each
+model leaves out. Beyond the rules of the plan and its review, the models
+found four cases, and we took each into the design as follows.
+
+- Memory losing power before ``pl_fail`` reaches the engine. Memory could
+  answer a fill from its durable image without a write it had accepted, and
+  an atomic then got a stale old value. From its own power-loss instant until
+  it accepts the discard, memory must accept no fill request and answer none
+  that it holds, and that instant must come before ``pl_fail`` falls at the
+  engine. This is part of the host memory contract, and the engine needs no
+  change for it.
+- An epoch acknowledged while one of its responses is still held at an east
+  port. Its log entries retired, a power loss then dropped the response, and
+  the replay no longer held the atomic, so it was never answered. An epoch's
+  barrier therefore waits until every atomic of that epoch has been answered.
+  The log keeps an answered pointer, and the epoch controller asks for a
+  barrier only once that pointer has passed the epoch's boundary. A replay
+  read that finds an uncorrectable entry marks it answered, so that the
+  pointer does not stop there. The RTL does this.
+- Push buffer overflow. With the write channel stalled, a victim and a flush
+  read filled the push buffer while another flush read was on its way to
+  apply. A flush read therefore reserves its push buffer entry at issue, and an
+  atomic that needs a push without room parks in the miss buffer and retries.
+  The RTL does this. The pipeline model checks a stricter form, in which
+  every read slot reserves an entry at issue.
+- A stale map bit set in the cycle of the flush read. An atomic of the closed
+  epoch set the map bit again in the cycle in which the flush read of its
+  index issued. A later flush read then pushed a newer epoch's update as the
+  closed epoch's. A flush read therefore pushes a line, and marks it clean,
+  only if its tag is dirty in the flushed epoch. The RTL does this, and it also
+  leaves the bit clear for an atomic of the closed epoch whose index is in the
+  read stage of a flush read (section Epochs and durability).
+
+The models also needed these smaller rules, which the RTL follows.
+
+- The epoch controller takes an acknowledge only for the oldest closed epoch
+  whose barrier has gone out, and no barrier goes out before the discard is
+  accepted. An acknowledge that answers a barrier sent before a core reset is
+  therefore ignored.
+- The replay stamps every replayed atomic with the epoch that was open at the
+  power loss and closes that epoch. A replay with no live entry closes
+  nothing.
+- A core reset while ``pl_fail`` is high goes on into the power-loss
+  sequence.
+- An atomic issued in the read slot after a miss finds the miss in the miss
+  buffer and joins it. The victim is pushed, and its map bit cleared, at
+  apply.
+
+One rule of the models is not in the RTL. In the pipeline model a flush read
+that finds no free push buffer entry loses its read slot. In the RTL a queued
+atomic takes that slot instead.
 
 Status of the figures
 ---------------------
 
-The figures in this document are planning figures. No synthesis, layout or
-simulation has been run for them yet. Figures marked as estimates rest on the
-unit cell counts above or on the macro models, which are abstract and give one
-typical corner for all corners. Trial synthesis replaces the cell area, and
-the first routed layout replaces the wiring and timing estimates.
+- The sizes in sections Size, Modes and Floorplan come from the four-bank trial
+  synthesis.
+- The throughput figures come from the testbench's workload run.
+- The layout is redone as the design changes, so its results (placed cells,
+  timing, congestion, power and IR drop) are kept in the run records and the
+  README, and not here.
+- Figures marked as estimates rest on planning arithmetic or on the macro
+  models, which are abstract and give one typical corner for all corners.

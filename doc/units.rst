@@ -12,10 +12,12 @@ Common rules
 ------------
 
 - A word address is the host byte address without its three low bits
-  (41 bits). Bank is word address bits [4:2], line index bits [12:5], line tag
-  bits [40:13], word within the line bits [1:0]. A line address is the host
-  address bits [43:5] (39 bits), which is the word address without its two
-  low bits.
+  (41 bits). Word within the line is word address bits [1:0], bank the
+  ``BANK_W`` bits above them, line index the 8 bits above the bank, and line
+  tag the rest (``bank_of``, ``index_of`` and ``line_tag_of`` in the
+  package). With four banks that is bank [3:2], index [11:4] and tag [40:12].
+  A line address is the host address bits [43:5] (39 bits), which is the word
+  address without its two low bits, so the bank is also its low bits.
 - Every hazard in a bank is keyed by line index.
 - Every macro enable (``ce``) is driven by a flop, or by at most two gates
   after flops, because it is also the enable of that macro's clock gate.
@@ -123,15 +125,19 @@ read_answered        out   the entry's answered bit
 read_uncorrectable   out   double error in the entry
 free                 out   free entries, 512 - (head - tail)
 tail, head           out   oldest live seq, next seq to be appended
+answered_to          out   every live entry below this seq has been
+                           answered
 ecc_inject           in    ``arm_log`` pulse: the next append flips bit 0
                            (and bit 1 if ``double_bit``) of the stored
                            codeword of its first macro word
 corrected            out   pulse per corrected single error
 uncorrectable        out   pulse per double error
-bist, bist_fail      in/out BIST bus and one fail flag per macro
+bist, bist_fail      inout BIST bus and one fail flag per macro
 ==================== ===== =========================================
 
-The answered bits are 512 flops, cleared by the append of their entry.
+The answered bits are 512 flops, cleared by the append of their entry. An
+answer is kept only for a live entry, and a replay read that finds a double
+error sets the entry's bit, so that ``answered_to`` moves past it.
 
 bank
 ----
@@ -145,10 +151,12 @@ signal          dir   meaning
 =============== ===== ==============================================
 req_valid[1:0]  in    spine slots addressed to this bank (slot 0 older)
 req_atomic[2]   in    both spine slots
-close_valid     in    close marker of ``close_epoch``
+close_valid     in    close marker
+close_epoch     in    epoch that the marker closes
 open_epoch      in    the open epoch (for victims' full epoch number)
 dequeue         out   pulse per entry leaving the queue
 rsp_valid       out   response for the east port ``rsp_port``
+rsp_port        out   east port of the response
 rsp             out   ``response_t``
 rsp_ready       in    that port's arbiter takes it
 fill_req_*      out   fill request of a line for a miss slot
@@ -166,19 +174,35 @@ ecc_inject      in    ``arm_bank`` pulse: the next write of a line
                       0 as stored, in the check bits if ``on_check``
 corrected       out   pulse per corrected single error
 uncorrectable   out   pulse per double error
-bist, bist_fail in/out BIST bus, fail flags {tag, check, data}
+bist, bist_fail inout BIST bus, fail flags {tag, check, data}
 =============== ===== ==============================================
 
 A response with ``respond`` low is not sent. An atomic whose word has an
 uncorrectable error writes nothing and is answered with status
 ``STATUS_DATA_ERROR`` and the value as read. The replay unit skips a log
-entry with an uncorrectable error, which the log reports as ``uncorrectable``. A replayed atomic's response
-has status ``STATUS_REPLAYED``.
+entry with an uncorrectable error, which the log reports as
+``uncorrectable``. A replayed atomic's response has status
+``STATUS_REPLAYED``.
 
-A bank reports epoch E flushed (``flushed_epoch`` = E) only after it has
-received E's close marker and E's dirty map is empty and its queue,
-pipeline, miss buffer and push buffer hold nothing of E. A fill request for
-a line is held while a write of the same line waits in the push buffer.
+The bank holds ``bank_queue`` (four atomics), ``bank_miss_buffer`` (four
+parked atomics, their landing registers and the fill request),
+``bank_push_buffer`` (two lines), ``bank_flush`` (the dirty maps and flush
+command, on the ungated clock) and ``bank_response_fifo`` (four responses).
+
+- Issue takes parked atomics first. Flush reads and queued atomics take turns
+  when both wait. Issue also waits for room in the response buffer, and a
+  queued atomic for room in the miss buffer.
+- A flush read reserves a push buffer entry at issue. An atomic that needs a
+  push (victim or copy on write) and finds no entry at apply parks in the
+  miss buffer and retries.
+- A miss parks at apply and pushes its dirty victim then. Its fill data lands
+  in the slot's landing register, and the atomic issues again with it in
+  place of the macro read.
+- A fill request for a line is held while a write of the same line waits in
+  the push buffer.
+- The bank reports epoch E flushed (``flushed_epoch`` = E) only after it has
+  received E's close marker, E's dirty map is empty, and its queue, pipeline,
+  miss buffer and push buffer hold nothing of E.
 
 response_arbiter
 ----------------
@@ -205,17 +229,18 @@ memory_port
 -----------
 
 Arbitrates fill requests and pushed lines onto the east memory port and
-spreads fill data to the banks. The fill id is {bank, slot}.
+spreads fill data to the banks. The fill id is {bank, slot} on five bits,
+with the bits above the bank zero.
 
 ================ ===== =============================================
 signal           dir   meaning
 ================ ===== =============================================
-fill_req_*       in/out one request per bank, round robin
+fill_req_*       inout one request per bank, round robin
 mem_rd_*         out   fill request channel (valid is a flop)
 mem_fill_*       in    fill data, no ready
 fill_valid[b]    out   flop; data for bank b
 fill_slot/data   out   flop; shared by all banks
-push_*           in/out one line per bank, round robin
+push_*           inout one line per bank, round robin
 mem_wr_*         out   write channel; valid is a flop, held until ready
 barrier_req      in    level; send a persist barrier for barrier_epoch
 barrier_sent     out   pulse; the barrier was accepted
@@ -252,37 +277,60 @@ barrier_req/epoch  out   to the memory port
 barrier_sent       in    pulse
 durable_valid      in    durability acknowledge
 durable_in_epoch   in    its epoch
+answered_to        in    from the log
 retire_valid/seq   out   retire the log up to that epoch's boundary
 durable_epoch      out   last durable epoch
 all_durable        out   no closed epoch waits and the open one is empty
 ================== ===== ===========================================
 
 A close waits until the previous closed epoch is flushed in every bank. At
-most four closed epochs wait for their acknowledge. Acknowledges arriving
-while ``pl_active`` is high are still taken and still retire the log. Once
-``discard_done`` rises after a power loss, any barrier that has not been
-acknowledged is forgotten.
+most four closed epochs wait for their acknowledge. A barrier is asked for
+only once ``answered_to`` has passed its epoch's boundary, and never while
+``pl_active`` is high. The close timer restarts at each close. Acknowledges
+arriving while ``pl_active`` is high are still taken and still retire the
+log. Once ``discard_done`` rises after a power loss, any barrier that has not
+been acknowledged is forgotten.
 
 replay_unit
 -----------
 
-Sequences core reset and power loss. After reset: sweep every tag invalid,
-send a discard, open the west ports. On ``pl_fail_sync``: close the west
-ports, raise ``pl_active`` and ``drop``, let the intakes and sequencer drain
-into the log, sweep the tags, wait for ``pl_fail_sync`` to fall, send a
-discard, read every live log entry from ``log_tail`` to ``log_head`` in
-sequence order and offer it to the sequencer (respond = not answered), then
-pulse ``replay_close``, wait for the ack and open the west ports. A second
-power loss at any point restarts the sequence. The west ports also stay
-closed while ``bist_busy``.
+Sequences core reset and power loss through the phases below. ``state``
+shows the phase, and STATUS carries it as REPLAY_STATE.
+
+==== ======= ===================================================
+code phase   work
+==== ======= ===================================================
+0    SWEEP   every tag written invalid
+1    DISCARD discard sent, waiting for memory to accept it
+2    OPEN    normal operation
+3    DRAIN   power loss, the intakes and the sequencer drain into
+             the log
+4    HOLD    power loss, waiting for ``pl_fail_sync`` to fall
+5    REPLAY  live log entries read in sequence order and offered
+             to the sequencer (respond = not answered)
+6    CLOSE   replay epoch closing
+==== ======= ===================================================
+
+After a core reset the phases are SWEEP, DISCARD and OPEN. A power loss goes
+through DRAIN, SWEEP, HOLD, DISCARD, REPLAY and CLOSE. ``pl_active`` and
+``drop`` rise when the power loss is seen, and ``drop`` falls at the end of
+the sweep. A power loss is seen whenever ``pl_active`` is low, and
+``pl_fail_sync`` high in DISCARD, REPLAY or CLOSE restarts the sequence at
+DRAIN. A replay read that finds a double error, or a stored sequence number
+other than its place in the log, is skipped.
+
+The west ports are open only in OPEN, while ``bist_busy`` is low and while at
+least 16 log entries are free. This reserve covers every request that the
+intakes and the sequencer still hold when the ports close (specification,
+section Request path).
 
 mbist
 -----
 
-March C- on all 28 macro wrappers at once over the ``bist_t`` bus:
-up(w0), up(r0 w1), up(r1 w0), down(r0 w1), down(r1 w0), up(r0). Each
-wrapper drives its own address, data and enables from the bus while
-``bist.enable`` is high, compares its read data with ``bist.pattern`` in
+March C- on all 16 macro wrappers (3 x ``NUM_BANKS`` + 4) at once over the
+``bist_t`` bus: up(w0), up(r0 w1), up(r1 w0), down(r0 w1), down(r1 w0),
+up(r0). Each wrapper drives its own address, data and enables from the bus
+while ``bist.enable`` is high, compares its read data with ``bist.pattern`` in
 the cycle after a read with ``bist.check`` high, and keeps a sticky fail
 flag cleared by ``bist.clear``. A start is refused unless ``engine_idle``.
 ``pass`` is valid with ``done``.
