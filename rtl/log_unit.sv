@@ -107,6 +107,7 @@ module log_unit
   logic [7:0] read_index_q;
   logic       read_way_q;
   logic       read_answered_q;
+  logic [SEQ_W-1:0] read_seq_q;
 
   // MACRO PORTS
   // Way seq[0], index seq[8:1], macro 0 of a way holds the low half. The
@@ -198,6 +199,7 @@ module log_unit
     if (read_valid) begin
       read_index_q <= read_seq[8:1];
       read_way_q <= read_seq[0];
+      read_seq_q <= read_seq;
     end
     if (returned_q) begin
       read_answered_q <= answered_q[{read_index_q, read_way_q}];
@@ -265,11 +267,14 @@ module log_unit
     end
   end
 
-  // Replay skips an entry with a double error and can never answer it, so
-  // the read marks it answered to let the pointer below pass it.
-  logic skip_set;
+  // Replay skips an entry with a double error, or one whose stored sequence
+  // number is not its place, and can never answer it, so the read marks it
+  // answered to let the pointer below pass it.
+  logic       skip_set;
+  log_entry_t checked_entry;
 
-  assign skip_set = checked_q && |double_error;
+  assign checked_entry = {decoded[1], decoded[0]};
+  assign skip_set = checked_q && (|double_error || checked_entry.seq != read_seq_q);
 
   // No reset is needed because every entry clears its bit when appended.
   always_ff @(posedge clk) begin
