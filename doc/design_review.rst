@@ -6,7 +6,9 @@ They worked concrete cases through it by reading, recomputed its budgets, and
 reported only faults they could show. No flow or simulation was run for the
 review. R1 to R13 are its findings. S1 to S6 are cases found in a second
 reading of the plan. S7 to S10 are cases that the protocol models found beyond
-those, and their fix says whether the RTL carries it. The specification and
+those, and their fix says whether the RTL carries it. T1 to T6 come from a
+review of the change to four banks by a reviewer who got only the statement
+of work and the specification. The specification and
 the interface specification carry all the fixes below.
 
 A finding is serious when it loses or corrupts data, hangs the engine, or
@@ -235,3 +237,57 @@ misses a target, and minor otherwise. Bench runs are named by their
        bank.
      - ``make model-deep``, reference case
        ``test_flush_skips_line_dirty_in_newer_epoch``
+   * - T1
+     - A victim X waits in the write channel's skid entry while a fill of X
+       is requested, and the specification holds fills only against the
+       output register, so the fill could return X without its update.
+     - serious
+     - The memory port already holds a fill against both staged entries (the
+       output register and the skid entry), as the RTL shows. The
+       specification now says so.
+     - ``+test=hazards`` (fill against a write-back with ``mem_wr_ready``
+       held low), ``make model`` (staged-write hold)
+   * - T2
+     - At four banks full load is about one atomic a cycle, so quarter load
+       is half of full load, and every activity-driven part of quarter-load
+       power is at least 0.42 of its full-load value.
+     - serious
+     - None at four banks. The quarter-load power target is listed as open
+       with this derivation. Eight banks with the bank hardened as a
+       partition would restore both throughput and the ratio.
+     - sign-off power on the ``quarter`` and ``workload`` runs (not yet run)
+   * - T3
+     - The four-bank cell count rests on clock gates that synthesis infers,
+       whose enables are the registers' own load logic, not a flop and at
+       most two gates, so some gate enables settle late.
+     - serious
+     - Open. Inferred gates stay, because without them the four-bank design
+       would be about 115,000 cells. The layout flow counts the inferred gates
+       whose enable is deeper than two gates after a flop, and the timing run
+       checks every gate's setup.
+     - gating checks of sign-off timing, the flow's enable count in runs/
+   * - T4
+     - Register groups loaded from late inputs (``mem_wr_ready`` at 480 ps,
+       ``west*_valid`` at 410 ps, ``rsp*_ready`` at 360 ps) and the push
+       buffer loaded on the copy-on-write decision cannot have gate enables
+       that settle within half a cycle.
+     - serious
+     - Open. Such groups must be opened by a wider enable from flops, with
+       the exact load as a data multiplexer. Sign-off timing judges the gating
+       checks meanwhile.
+     - gating checks of sign-off timing
+   * - T5
+     - The AHB slave and its ``hclk`` tree are planned at the west end while
+       all AHB pins, ``hclk`` and ``hresetn`` sit on the north edge over the
+       east strip.
+     - minor
+     - The placer puts the AHB logic near its pins, since no fence holds it
+       west. The specification should place it in the east strip.
+     - placement picture and clock report in runs/
+   * - T6
+     - The Liberty clock energy of a 256x256 macro (2.96 mW at 1.1 GHz) is
+       below the statement's 3 mW, so "at least the statement's figure"
+       does not hold for the data macros.
+     - minor
+     - The IR estimate takes the larger of the two figures for each macro.
+     - the project's IR map script (not yet written)

@@ -226,8 +226,9 @@ apply. A flush read reserves its entry at issue. An atomic that needs an
 entry and finds none free at apply is parked in the miss buffer and retried,
 so it never holds the queue head. A bank holds a fill request while its push
 buffer holds a write of the same line, and the memory port holds a fill
-request while its staged write (the write channel output register) is of the
-same line, until the write channel has accepted that write. With the host
+request while either staged write (the write channel output register or its
+skid entry) is of the same line, until the write channel has accepted that
+write. With the host
 memory contract this makes a fill return all writes of its line that the
 engine produced before it.
 
