@@ -37,9 +37,15 @@ set_design_rules -same_polarity
 read_rtl -top windlass -ignore_assertions {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# CLOCK GATES
 # Clock gates are instantiated in the RTL and stay as written, also where the
 # enable is constant.
 set_dont_touch [get_cells *.u_icg]
+
+# Register groups of four bits or more that share an enable get a gate in
+# place of their enable multiplexers. These gates come with the test enable
+# tied low, and the scan swap after the floorplan joins it to test_mode.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
 
 synthesize -effort $::env(SYNTH_EFFORT)
 

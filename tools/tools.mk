@@ -24,6 +24,11 @@ define run_synthesis
 	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(SYNTH_OUT)/synth.log 2>&1
 endef
 
+# CLOCK TREE
+# The tree builder spends skew on data paths unless -max_skew bounds it, and
+# registers on port paths must stay within 30 ps of the mean arrival.
+export CTS_ARGS = -max_skew 25
+
 # SIMULATION
 # The testbench script builds with the simulator's Verilator-compatible front.
 export VERILATE = $(SIM_EXE) verilate
@@ -39,3 +44,5 @@ sim:
 .PHONY: equiv
 equiv:
 	$(EQUIV_EXE) --config $(EQUIV_JOB)
+
+include $(TOOLS_DIR)checks.mk

@@ -1,0 +1,49 @@
+# EQUIVALENCE
+# The synthesis runs again with its stages and hints, which guide the proof and
+# leave the netlist as it was. The prover refuses a path through a symbolic
+# link, so the job holds real paths, with each input one folder below it.
+EQUIV_DIR ?= $(CHECKS_BUILD)/equiv
+EQUIV_RTL ?= $(FLOW_RTL)
+EQUIV_NETLIST ?= $(LAYOUT_NETLIST)
+EQUIV_BUDGET_S ?= 1800
+EQUIV_JOB = $(realpath $(EQUIV_DIR))/run/job.yaml
+EQUIV_LIBS = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(foreach macro,fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram7_256x34,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Scan is compared in functional mode. The scan swap also joins test_mode to
+# the test enable of the inferred clock gates, which the RTL does not have.
+EQUIV_HOLD ?= scan_en=0 test_mode=0
+EQUIV_REMOVED_PORTS ?= scan_out
+
+.PHONY: equiv-job
+equiv: equiv-job
+
+equiv-job: SYNTH_SCRIPT = $(TOOLS_DIR)equiv_synth.tcl
+equiv-job: SYNTH_RTL = $(EQUIV_RTL)
+equiv-job: SYNTH_SDC = $(FLOW_SDC)
+equiv-job: SYNTH_OUT = $(EQUIV_DIR)/synth
+equiv-job: export EQUIV_STAGES = $(abspath $(EQUIV_DIR))/stages
+equiv-job: export EQUIV_HINTS = $(abspath $(EQUIV_DIR))/run/in/hints
+equiv-job:
+	@test -n "$(EQUIV_DIR)" && test -s "$(EQUIV_NETLIST)"
+	rm -rf $(EQUIV_DIR)/stages $(EQUIV_DIR)/run
+	mkdir -p $(EQUIV_DIR)/run/in
+	$(run_synthesis)
+	@cmp -s $(SYNTH_OUT)/windlass.v $(WINDLASS_BUILD)/synth/windlass.v \
+	  || echo "note: $(WINDLASS_BUILD)/synth/windlass.v is not the synthesis of this RTL, so the hints may not fit"
+	$(SYNTH_EXE) ref --top windlass $(addprefix --lib ,$(EQUIV_LIBS)) --ignore-assertions \
+	  $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --findings $(EQUIV_DIR)/findings.txt \
+	  -o $(EQUIV_DIR)/run/in/reference.v $(EQUIV_RTL) > $(EQUIV_DIR)/reference.log 2>&1
+	python3 $(TOOLS_DIR)equiv_job.py --design design.json --reference $(EQUIV_DIR)/run/in/reference.v \
+	  --findings $(EQUIV_DIR)/findings.txt --netlist $(EQUIV_NETLIST) --netlist-copy $(EQUIV_DIR)/run/in/netlist.v \
+	  --hints $(EQUIV_DIR)/run/in/hints --lib $(EQUIV_LIBS) --remove-port $(EQUIV_REMOVED_PORTS) \
+	  --constant $(EQUIV_HOLD) --budget $(EQUIV_BUDGET_S) --job $(EQUIV_DIR)/run/job.yaml
+
+# FOUR-STATE SIMULATION
+# $(call four_state,FILE LIST,TOP,OPTIONS) gives the command of one run.
+four_state = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(SIM_SEED) $(3)
+
+# Netlists run from X with the kit's cell models, without their timing.
+FOUR_STATE_NETLIST = -nospecify
