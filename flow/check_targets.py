@@ -11,6 +11,7 @@ START_UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.02
 SCAN_CHAINS = 32
 SLVT_SHARE = 0.28
+MACROS = 16                      # data, check and tag macros of four banks, and four log macros
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 SUPPLY_LAYERS = {"M8", "M9"}
 PIN_SIDES = [                    # (port prefix, edge)
@@ -285,7 +286,7 @@ def main():
 
         # MACROS
         boxes = macro_boxes(placed, masters)
-        report.check(len(boxes) == 28, "28 macros", f"{len(boxes)}")
+        report.check(len(boxes) == MACROS, f"{MACROS} macros", f"{len(boxes)}")
         unfixed = [n for n, b in boxes.items() if b[2] not in ("FIXED", "FIRM")]
         report.check(not unfixed, "macros fixed", f"{len(unfixed)} not fixed")
         facing = []

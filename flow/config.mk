@@ -48,6 +48,9 @@ export HOLD_SLACK_MARGIN = 10
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The ASAP7 technology LEF has no antenna rules.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(WINDLASS_ROOT)/flow/final_report.tcl

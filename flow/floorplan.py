@@ -13,10 +13,10 @@ MARGIN = 2.16                # die edge to core edge, on the row, site, M4 and M
 ROW_HEIGHT = 0.270
 SITE_WIDTH = 0.054
 MACRO_ROW_HEIGHT = 84.0
-MIN_CENTRE_BAND = 40.0
-MIN_CHANNEL = 8.0
+MIN_CENTRE_BAND = 24.0
+MIN_CHANNEL = 16.0           # two pin edges, their keep-outs and the hold buffers between
 MIN_EAST_STRIP = 20.0
-EAST_DENSITY = 0.5           # cell density planned for the east strip
+UNIT_DENSITY = 0.5           # cell density planned for the east strip and the log channels
 PIN_EDGE_KEEPOUT = 3.0       # soft blockage in front of every macro pin edge
 SCAN_CHAINS = 32
 
@@ -68,7 +68,7 @@ def read_netlist(path):
         direction, high, low, name = match.groups()
         width = int(high) - int(low) + 1 if high else 1
         ports.append((name, direction, width))
-    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.M):
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\(", text, re.M):
         master, name = match.groups()
         if master != "module":
             instances[name.lstrip("\\")] = master
@@ -153,6 +153,9 @@ def main():
     east_flops = sum(sizes[m][0] * sizes[m][1] for n, m in scanned.items()
                      if n.startswith(EAST_UNITS) and re.match(r"(DFF|SDF)", m))
     east_area = east_flops * cell_area / flop_area
+    log_flops = sum(sizes[m][0] * sizes[m][1] for n, m in scanned.items()
+                    if n.startswith("u_log.") and re.match(r"(DFF|SDF)", m))
+    log_area = log_flops * cell_area / flop_area
     cells = len(instances) - len(macros)
 
     # OUTLINE
@@ -176,35 +179,39 @@ def main():
         return [Macro(n, master, sizes[master], block_pins[master]) for n in found]
 
     logs = of(LOG, r"u_log\.")
+    bank_count = len(of(DATA, r"gen_bank\["))
     banks = {}
-    for b in range(8):
+    for b in range(bank_count):
         prefix = rf"gen_bank\[{b}\]\."
         found = (of(DATA, prefix), of(CHECK, prefix), of(TAG, prefix))
         if [len(f) for f in found] != [1, 1, 1]:
             sys.exit(f"floorplan: bank {b} does not have one data, check and tag macro")
         banks[b] = [f[0] for f in found]
-    if len(logs) != 4 or len(macros) != 28:
-        sys.exit(f"floorplan: expected 4 log and 28 macros, found {len(logs)} and {len(macros)}")
+    if bank_count % 4 or len(logs) != 4 or len(macros) != 3 * bank_count + 4:
+        sys.exit(f"floorplan: expected 4 log macros and a multiple of four banks,"
+                 f" found {len(logs)} log and {len(macros)} macros in all")
 
-    # A row holds two log macros facing their channel, then two bank pairs.
-    # Each pair (A, B) reads west to east: A's check and tag macros, a channel,
-    # B's data macro mirrored back to back with A's data macro, a channel, and
-    # B's check and tag macros. Every pin edge faces a channel that both banks
-    # of the pair share.
+    # A row holds two log macros facing their channel, then half the banks in
+    # pairs. Each pair (A, B) reads west to east: A's check and tag macros, a
+    # channel, A's data macro back to back with B's, a channel, and B's check
+    # and tag macros. Every macro of a bank faces the same channel, where its
+    # read data, check bits and tag meet at the decoder.
+    pairs = [(b, b + 1) for b in range(0, bank_count, 2)]
+    row_pairs = {True: pairs[:len(pairs) // 2], False: pairs[len(pairs) // 2:]}
     column = max(sizes[CHECK][0], sizes[TAG][0])
-    row_macro_width = 2 * sizes[LOG][0] + 2 * (2 * column + 2 * sizes[DATA][0])
-    channels = 5
-    east_w = max(MIN_EAST_STRIP, east_area / (core_h * EAST_DENSITY))
-    channel = (core_w - row_macro_width - east_w) / channels
+    row_macro_width = 2 * sizes[LOG][0] + len(row_pairs[True]) * (2 * column + 2 * sizes[DATA][0])
+    east_w = max(MIN_EAST_STRIP, east_area / (core_h * UNIT_DENSITY))
+    # The log channel is sized for the log unit's own cells. The bank channels
+    # share the rest of the row.
+    log_channel = max(MIN_CHANNEL, log_area / 2 / (MACRO_ROW_HEIGHT * UNIT_DENSITY))
+    bank_channels = 2 * len(row_pairs[True])
+    channel = (core_w - row_macro_width - east_w - log_channel) / bank_channels
     if channel < MIN_CHANNEL:
-        channel = MIN_CHANNEL
-        east_w = core_w - row_macro_width - channels * channel
-    if east_w < MIN_EAST_STRIP:
         sys.exit(f"floorplan: core {core_w:.1f} um is too narrow for the macro rows")
 
     m5 = tracks["M5"]
-    rows_plan = {True: ((0, 1), (2, 3), logs[:2]), False: ((4, 5), (6, 7), logs[2:])}
-    for north, (pair0, pair1, row_logs) in rows_plan.items():
+    for north in (True, False):
+        row_logs = logs[:2] if north else logs[2:]
         top = core[3] - MACRO_ROW_HEIGHT if north else core[1]
 
         def stack(bank, x, pins_east):
@@ -219,11 +226,11 @@ def main():
 
         x = core[0]
         x = row_logs[0].place(x, top, True, north, m5)
-        x = row_logs[1].place(x + channel, top, False, north, m5)
-        for a, b in (pair0, pair1):
+        x = row_logs[1].place(x + log_channel, top, False, north, m5)
+        for a, b in row_pairs[north]:
             x = stack(a, x, True)
-            x = banks[b][0].place(x + channel, top, False, north, m5)
-            x = banks[a][0].place(x, top, True, north, m5)
+            x = banks[a][0].place(x + channel, top, False, north, m5)
+            x = banks[b][0].place(x, top, True, north, m5)
             x = stack(b, x + channel, False)
         row_end = x
     east_x = round(row_end, 4)
@@ -337,7 +344,7 @@ def main():
         f"die                 {die[2]:8.3f} x {die[3]:.3f} um, margin {MARGIN} um",
         f"utilization         {(cell_area + macro_area) / (core_w * core_h):.1%} of the core",
         f"macro rows          2 x {MACRO_ROW_HEIGHT} um, centre band {band:.1f} um",
-        f"channels            {channels} a row, {channel:.2f} um each",
+        f"channels            log {log_channel:.2f} um, {bank_channels} for banks a row, {channel:.2f} um each",
         f"east strip          from x = {east_x:.3f} um, {core[2] - east_x:.2f} um wide",
         f"pins                {len(pins)}: west {len(west)}, east {len(east)},"
         f" north {len(control) + 2 * SCAN_CHAINS}, south 2",

@@ -16,6 +16,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_DIR)/config.mk) WORK_HOME=$(WINDLASS_BUILD)/stock \
   WINDLASS_BUILD=$(WINDLASS_BUILD) NUM_CORES=$(FLOW_CORES)
 STOCK_RESULTS = $(WINDLASS_BUILD)/stock/results/asap7/windlass/base
+STOCK_REPORTS = $(WINDLASS_BUILD)/stock/reports/asap7/windlass/base
 THIS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # $(call stage,NAME,INPUT FILES,SETTINGS)
@@ -30,18 +31,25 @@ define stage
 	fi
 endef
 
+# $(call picture,DEF,IMAGE,MARKER FILE)
+define picture
+	LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS)" \
+	DEF=$(1) IMAGE=$(2) MARKERS=$(3) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash $(FLOW_DIR)/picture.tcl > $(basename $(2))_picture.log 2>&1
+endef
+
 # $(call stage_report,STOCK STAGE,NAME)
 define stage_report
 	$(STOCK_FLOW) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/stage_report.tcl) \
 	  RUN_LOG_NAME_STEM=report_$(2) STAGE=$(1) STAGE_NAME=$(2) STAGE_OUT=$(WINDLASS_BUILD)
 endef
 
-.PHONY: synth floorplan place cts route final
-.PHONY: do-synth do-floorplan do-place do-cts do-route do-final
+.PHONY: synth floorplan place cts grt route finish eco final
+.PHONY: do-synth do-floorplan do-place do-cts do-grt do-route do-finish do-eco
 
 # SYNTHESIS
 synth:
-	$(call stage,synth,$(FLOW_RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) $(TOOLS_DIR)tools.mk,$(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE))
+	$(call stage,synth,$(FLOW_RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) $(TOOLS_DIR)tools.mk $(FLOW_DIR)/gate_enables.py,$(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE))
 
 do-synth: SYNTH_RTL = $(FLOW_RTL)
 do-synth: SYNTH_SDC = $(FLOW_SDC)
@@ -49,6 +57,7 @@ do-synth: SYNTH_OUT = $(WINDLASS_BUILD)/synth
 do-synth:
 	$(run_synthesis)
 	cat $(SYNTH_OUT)/vt.txt
+	python3 $(FLOW_DIR)/gate_enables.py --netlist $(SYNTH_OUT)/windlass.v | tee $(SYNTH_OUT)/gate_enables.txt
 
 # FLOORPLAN
 floorplan: synth
@@ -63,37 +72,70 @@ do-floorplan:
 
 # PLACEMENT
 place: floorplan
-	$(call stage,place,$(WINDLASS_BUILD)/floorplan.sha256 $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_repair.tcl config.mk))
+	$(call stage,place,$(WINDLASS_BUILD)/floorplan.sha256 $(addprefix $(FLOW_DIR)/,scan_stitch.tcl test_trees.tcl place_repair.tcl config.mk))
 
 do-place:
 	$(STOCK_FLOW) do-place
 	$(call stage_report,3_place,place)
-	LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS)" \
-	DEF=$(WINDLASS_BUILD)/place.def IMAGE=$(WINDLASS_BUILD)/place.png QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_splash $(FLOW_DIR)/picture.tcl > $(WINDLASS_BUILD)/picture.log 2>&1
+	$(call picture,$(WINDLASS_BUILD)/place.def,$(WINDLASS_BUILD)/place.png)
 	python3 $(FLOW_DIR)/check_targets.py --floorplan $(WINDLASS_BUILD)/floorplan.def \
 	  --placed $(WINDLASS_BUILD)/place.def --config $(FLOW_DIR)/config.mk \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) \
 	  | tee $(WINDLASS_BUILD)/check_targets.txt
 
-# CLOCK TREE, ROUTING AND FINISH
+# CLOCK TREE
 cts: place
-	$(call stage,cts,$(WINDLASS_BUILD)/place.sha256 $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,post_cts.tcl macro_clocks.tcl config.mk))
+	$(call stage,cts,$(WINDLASS_BUILD)/place.sha256 $(FLOW_SDC) $(TOOLS_DIR)tools.mk $(addprefix $(FLOW_DIR)/,post_cts.tcl clock_taps.tcl clock_report.tcl config.mk))
 
 do-cts:
 	$(STOCK_FLOW) do-cts
 	$(call stage_report,4_cts,cts)
 
-route: cts
-	$(call stage,route,$(WINDLASS_BUILD)/cts.sha256 $(FLOW_DIR)/config.mk)
+# ROUTING
+# Global routing is judged on its own, by its overflow, paths and congestion
+# markers, before detailed routing starts.
+grt: cts
+	$(call stage,grt,$(WINDLASS_BUILD)/cts.sha256 $(FLOW_DIR)/config.mk)
+
+do-grt:
+	$(STOCK_FLOW) do-5_1_grt
+	$(call stage_report,5_1_grt,grt)
+	cp $(STOCK_REPORTS)/congestion.rpt $(WINDLASS_BUILD)/grt_congestion.rpt
+	$(call picture,$(WINDLASS_BUILD)/grt.def,$(WINDLASS_BUILD)/grt.png,$(WINDLASS_BUILD)/grt_congestion.rpt)
+
+route: grt
+	$(call stage,route,$(WINDLASS_BUILD)/grt.sha256 $(FLOW_DIR)/config.mk)
 
 do-route:
-	$(STOCK_FLOW) do-route
+	$(STOCK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(STOCK_REPORTS)/5_route_drc.rpt $(WINDLASS_BUILD)/route_drc.rpt
 	$(call stage_report,5_route,route)
 
-final: route
-	$(call stage,final,$(WINDLASS_BUILD)/route.sha256 $(addprefix $(FLOW_DIR)/,final_report.tcl config.mk))
+# FINISH AND ECO
+finish: route
+	$(call stage,finish,$(WINDLASS_BUILD)/route.sha256 $(addprefix $(FLOW_DIR)/,final_report.tcl config.mk))
 
-do-final:
-	$(STOCK_FLOW) do-final
-	$(call stage_report,6_final,final)
+do-finish:
+	$(STOCK_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# The ECO stage runs on the finished database, also with no edits, and writes
+# the final layout, GDS and netlist. Edits are Tcl files named in ECO_EDITS.
+ECO_EDITS ?=
+ECO_RESULTS = $(WINDLASS_BUILD)/stock/results/asap7/windlass/eco
+
+eco: finish
+	$(call stage,eco,$(WINDLASS_BUILD)/finish.sha256 $(FLOW_DIR)/eco.tcl $(ECO_EDITS) $(FLOW_DIR)/config.mk)
+
+do-eco:
+	mkdir -p $(ECO_RESULTS)
+	$(STOCK_FLOW) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
+	  ECO_EDITS="$(abspath $(ECO_EDITS))" ECO_RESULTS=$(ECO_RESULTS)
+	$(STOCK_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.def $(WINDLASS_BUILD)/final.def
+	cp $(ECO_RESULTS)/6_final.gds $(WINDLASS_BUILD)/final.gds
+	cp $(ECO_RESULTS)/6_final.v $(WINDLASS_BUILD)/final.v
+	$(STOCK_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(FLOW_DIR)/stage_report.tcl) \
+	  RUN_LOG_NAME_STEM=report_final STAGE=6_final STAGE_NAME=final STAGE_OUT=$(WINDLASS_BUILD)
+	$(call picture,$(WINDLASS_BUILD)/final.def,$(WINDLASS_BUILD)/final.png)
+
+final: eco

@@ -1,4 +1,4 @@
-# Run in openroad -gui with LEFS, DEF and IMAGE set.
+# Run in openroad -gui with LEFS, DEF and IMAGE set, and MARKERS optionally.
 foreach lef $::env(LEFS) { read_lef $lef }
 read_def $::env(DEF)
 
@@ -6,6 +6,12 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
+
+# Congestion markers of the global router are drawn over the layout.
+if {[info exists ::env(MARKERS)] && $::env(MARKERS) ne ""} {
+  set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Congestion $::env(MARKERS)]
+  gui::select_marker_category $category
+}
 
 # The die must be given, since the window has no size offscreen.
 set die [[ord::get_db_block] getDieArea]

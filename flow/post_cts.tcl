@@ -1,4 +1,4 @@
-source $::env(WINDLASS_ROOT)/flow/macro_clocks.tcl
+source $::env(WINDLASS_ROOT)/flow/clock_taps.tcl
 
 # TIMING AFTER THE TREE
 # The port budgets count from the mean clock arrival, which exists only now.

@@ -43,3 +43,29 @@ foreach inst [$block getInsts] {
 
 puts "Scan flops: $replaced replaced, [llength $kept] kept plain"
 foreach line $kept { puts "  kept $line" }
+
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the gates that it infers low. Each one is
+# joined to test_mode, so that shift mode clocks every flop.
+set test_mode [[$block findBTerm test_mode] getNet]
+set joined 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable [$inst findITerm SE]
+  set net [$enable getNet]
+  if {$net ne "NULL" && [$net getName] eq [$test_mode getName]} continue
+  if {$net ne "NULL"} { dict set tie_nets [$net getName] $net }
+  $enable disconnect
+  $enable connect $test_mode
+  incr joined
+}
+
+# a tie cell that now drives nothing goes
+foreach {name net} $tie_nets {
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm isInputSignal }] 0]
+  if {[llength $loads] || [llength [$net getBTerms]]} continue
+  foreach iterm [$net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+  odb::dbNet_destroy $net
+}
+puts "Clock gates: $joined test enables joined to test_mode"

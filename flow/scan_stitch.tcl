@@ -132,3 +132,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 puts "Scan chains: $chain_count over $total flops, lengths [lindex [lsort -integer $lengths] 0] to\
 [lindex [lsort -integer $lengths] end], clocks $clocks, $lockups lockup latches"
+
+source $::env(WINDLASS_ROOT)/flow/test_trees.tcl

@@ -2,8 +2,16 @@
 # STAGE_OUT set.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE).odb $::env(STAGE).sdc
-estimate_parasitics -placement
 set out $::env(STAGE_OUT)
+
+# Routed stages are extracted, the others estimated by placement, since the
+# global routes are not kept in a new session.
+if {[regexp {^(5_route|6_)} $::env(STAGE)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 # LAYOUT
 write_def $out/$::env(STAGE_NAME).def
@@ -62,4 +70,9 @@ foreach {unit entry} $ranked {
   set pins [get_pins -quiet $endpoint]
   if {![llength $pins]} { set pins [get_ports -quiet [lindex [split $endpoint " "] 0]] }
   report_checks -path_delay max -to $pins -fields {slew cap fanout} -digits 1 >> $out/$::env(STAGE_NAME)_unit_paths.txt
+}
+
+# CLOCKS
+if {[regexp {^[456]_} $::env(STAGE)]} {
+  source $::env(WINDLASS_ROOT)/flow/clock_report.tcl
 }

@@ -624,7 +624,13 @@ module bank
       raw_check_q <= raw_check_next;
       old_q <= line_next[64 * p1_word +: 64];
     end else if (apply_cycle && write_line) begin
-      line_q[64 * p2_word +: 64] <= new_word;
+      // Constant word selects only. Yosys reads a variable part-select write
+      // as a shift by a negative offset, which Verilator evaluates wrongly.
+      for (int w = 0; w < 4; w++) begin
+        if (p2_word == 2'(w)) begin
+          line_q[64 * w +: 64] <= new_word;
+        end
+      end
       tag_q[TAG_DIRTY_BIT] <= 1'b1;
       tag_q[TAG_EPOCH_LSB +: 3] <= p2_atomic.epoch[2:0];
     end else if (apply_cycle && tag_clean) begin

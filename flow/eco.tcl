@@ -1,0 +1,42 @@
+# Loaded by the stock flow's run target with ECO_RESULTS and ECO_EDITS set.
+# Writes 6_1_fill.odb and its SDC into ECO_RESULTS, where the stock final
+# report and GDS merge take them up.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# EDITS
+# Each edit script changes the netlist or placement and appends the names of
+# the nets whose pins it changed to ::eco_nets. Fill is taken out first, so
+# that new cells find room.
+set ::eco_nets {}
+set edits [lsearch -all -inline -not $::env(ECO_EDITS) ""]
+if {[llength $edits]} {
+  remove_fillers
+  global_route -start_incremental
+  foreach edit $edits {
+    puts "ECO edit $edit"
+    source $edit
+  }
+  detailed_placement
+  check_placement -verbose
+
+  # REROUTE
+  # Only the listed nets lose their wires; the router keeps the rest.
+  foreach name [lsort -unique $::eco_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "ECO net $name is not in the design" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+puts "ECO: [llength $edits] edit scripts, [llength [lsort -unique $::eco_nets]] nets rerouted"
+
+# RESULTS
+check_placement -verbose
+write_db $::env(ECO_RESULTS)/6_1_fill.odb
+write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
