@@ -17,20 +17,35 @@ sign-off configuration.
 
 ## Status
 
-Not signed off. Figures below name the run that made them; open items stand
-in `signoff/pending` with their figures.
+Not signed off. The design is laid out through the clock tree (run r03 in
+`runs/runs.rst`, four banks, from commit 2e5578e); it is not yet routed, so
+no GDS, power, IR or DRC figure exists. Every open item stands in
+`signoff/pending` with its figure. The picture above is the placement of
+r03. What is closed: the testbench's twelve runs pass on the RTL, sign-off's
+lock, design, bench and coverage checks pass, and the project's own
+equivalence, four-state reset, idle-enable and scan-shift checks pass on the
+r03 netlists (doc/checks.rst).
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps | see runs/ | |
-| sustained atomics per 1000 cycles | at least 1950 | 1012 (four banks) | `+test=workload`, RTL |
-| hit latency, west to east | at most 10 cycles | at most 10 (asserted) | `+test=hazards`, RTL |
-| synthesized cells | about 85,000 placed | 94,804 (four banks) | trial synthesis, runs/ |
-| SLVT share | at most 28% | see runs/ | |
-| static IR drop per rail | at most 2.4% at workload power | not yet run | |
-| idle standard-cell power | at most 15% of full load | not yet run | |
-| quarter-load standard-cell power | at most 40% of full load | not yet run | |
-| macro enables in idle cycles | none | see doc/checks.rst | |
+| core clock at SS, 0.63 V, 100 C | 909 ps | WNS -41.4 ps after the clock tree | r03 |
+| hold | no violation | +17.1 ps SS, +10.0 ps FF after the clock tree | r03 |
+| sustained atomics per 1000 cycles | at least 1950 | 970 (four banks), open | sign-off bench, `+test=workload` |
+| hit latency, west to east | at most 10 cycles | asserted in every run | `+test=hazards` |
+| placed cells | about 85,000 | 108,782 (95,301 synthesized) | r03 |
+| starting utilization | 62% | 62.4%, 296.2 x 199.8 um core | r03 |
+| SLVT share | at most 28% | 9.3% of cells | r03 |
+| port registers from mean clock arrival | within 30 ps | all within 30 ps | r03 |
+| 32 balanced scan chains | within one flop | 802 to 803 flops | r03, `make scan-shift` |
+| macro enables in idle cycles | none | none in 2434 idle cycles | `make idle-enables` |
+| static IR drop per rail | at most 2.4% at workload power | not run | |
+| idle standard-cell power | at most 15% of full load | not run | |
+| quarter-load standard-cell power | at most 40% of full load | not run; unreachable at four banks (review T2) | |
+
+The bank count is four, not the planned eight: eight banks synthesized to
+210,164 cells, past what sign-off fits on one level (doc/spec.rst). With four
+banks the throughput and quarter-load power targets cannot be met; the path
+to them is eight banks with the bank hardened as a partition.
 
 ## Layout of the repository
 
@@ -57,7 +72,15 @@ installed. `build/` is scratch.
 | `make bench` | builds the testbench and runs its twelve runs |
 | `make model` | runs the protocol models (outside CI) |
 | `make place` | synthesis, floorplan and placement |
+| `make cts` | the clock tree |
+| `make equiv`, `make xcheck`, `make idle-enables`, `make scan-shift` | the project's own checks |
 | `make final` | the whole layout flow to GDS |
 | `make signoff` | rebuilds the level and runs the sign-off command |
 
-The test command, which CI runs, is `make ci`.
+The test command, which CI runs, is `make ci`. It runs the reference model's
+cases, sign-off's lock, design and bench checks, and the four-state reset and
+idle-enable checks. The layout steps (`make ci-layout`) are not yet in it,
+because the flow has not been run from a clean checkout.
+
+The tools are listed in `tools/README.rst`; the `signoff` command is the
+project's sign-off.
