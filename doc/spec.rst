@@ -38,7 +38,7 @@ Units
    * - ``bank`` (4)
      - Queue, read, correct, apply, write back, miss buffer, flush engine,
        push buffer, response buffer
-     - 256x256, 256x32, 256x34, 4 x 256 b landing registers, 2 x 256 b
+     - 256x256, 256x32, 256x34, 2 x 256 b landing registers, 2 x 256 b
        dirty maps
    * - ``response_arbiter`` (2)
      - Collects old values from all banks for one east port
@@ -213,8 +213,10 @@ A miss parks the atomic in a four-entry miss buffer at apply. If the line in
 the index is dirty, the atomic pushes it as the victim with its epoch and
 marks it clean in its write slot, and the miss buffer then requests the fill.
 Later atomics whose index matches a parked atomic join the buffer behind it,
-in order and whatever their tag, and hits to other indexes go ahead. Fill
-data waits in a landing register of its miss slot. The parked atomic then
+in order and whatever their tag, and hits to other indexes go ahead. A fill
+request goes out only when one of the bank's two landing registers is free,
+and is bound to it, so at most two fills per bank are in flight. Fill data
+waits in that landing register. The parked atomic then
 passes the pipeline again with the fill data in place of the macro read and
 writes the whole line. Atomics that joined it issue again in order once it
 has left. A full miss buffer stalls the queue, and so does a full response

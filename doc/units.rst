@@ -178,8 +178,8 @@ bist, bist_fail inout BIST bus, fail flags {tag, check, data}
 =============== ===== ==============================================
 
 A response with ``respond`` low is not sent. An atomic whose word has an
-uncorrectable error writes nothing and is answered with status
-``STATUS_DATA_ERROR`` and the value as read. The replay unit skips a log
+uncorrectable error is not applied; its line is written back as read, and it
+is answered with status ``STATUS_DATA_ERROR`` and the value as read. The replay unit skips a log
 entry with an uncorrectable error, which the log reports as
 ``uncorrectable``. A replayed atomic's response has status
 ``STATUS_REPLAYED``.

@@ -84,16 +84,17 @@ module bank
   logic [TAG_W-1:0]   tag_rdata;
   logic [255:0]       data_wdata;
   logic [31:0]        check_wdata;
-  logic [31:0]        encoded_check;
+  logic [31:0]        check_flip;
   logic [1:0]         inject_flip;
   logic [TAG_W-1:0]   tag_wdata;
 
   // WRITE STAGE
-  logic               write_q;
-  logic               write_line_q;
-  logic [EPOCH_W-1:0] write_epoch_q;
   logic               write_newer;
+  logic               index_match;
+  logic               newer_next;
+  logic [EPOCH_W-1:0] closed_epoch_next;
   logic               inject_q;
+  logic [3:0]         bad_write_q;       // error class held for the write cycle
   logic               inject_double_q;
   logic               inject_check_q;
   logic               arm_q;
@@ -105,10 +106,13 @@ module bank
   logic               flush_first_q;
   logic               push_room;
   logic               rsp_room;
+  logic [1:0]         push_count_next;
+  logic [2:0]         rsp_count_next;
   logic               miss_room;
   logic               flush_ok;
   logic               miss_ok;
   logic               queue_ok;
+  logic               select_flush;
   logic               take_flush;
   logic               take_miss;
   logic               take_queue;
@@ -128,8 +132,6 @@ module bank
   logic [1:0]         p1_word;
   logic               p1_atomic_kind;
   logic [255:0]       corrected_line;
-  logic [3:0]         word_corrected;
-  logic [3:0]         word_uncorrectable;
   logic               forward;
   logic               same_index_write;
   logic [255:0]       line_next;
@@ -137,11 +139,12 @@ module bank
   logic               next_valid;
   logic               next_dirty;
   logic [2:0]         next_epoch;
-  logic [3:0]         bad_next;
-  logic [31:0]        raw_check_next;
+  logic [31:0]        syndrome;
+  logic [31:0]        syndrome_next;
   logic               hit;
   logic               join_miss;
-  logic               bad_target;
+  logic               read_hit;
+  logic               forward_hit;
   logic               dirty_closed;
   logic               read_reported;
 
@@ -153,6 +156,9 @@ module bank
   logic               p2_hit;
   logic               p2_join;
   logic               p2_bad;
+  logic               p2_reported;
+  logic [3:0]         word_corrected;
+  logic [3:0]         bad_q;             // uncorrectable words, from the stored syndromes
   logic               p2_cow;
   logic               p2_victim;
   logic               p2_flush_push;
@@ -161,13 +167,14 @@ module bank
   logic [1:0]         p2_word;
   logic [255:0]       line_q;
   logic [TAG_W-1:0]   tag_q;
-  logic [3:0]         bad_q;
-  logic [31:0]        raw_check_q;
+  logic [31:0]        syndrome_q;
   logic [63:0]        old_q;
   logic [63:0]        new_word;
   logic               complete;
   logic               write_line;
   logic               flush_reading;
+  logic               apply_update;
+  logic               cow;
   logic               push_space;
   logic               retry;
   logic               cow_push;
@@ -264,28 +271,48 @@ module bank
   // none free at apply parks in the miss buffer and retries, so an atomic
   // that pushes nothing never waits for the write channel. Parked atomics
   // issue first, since after a close most of them wait for a copy on write.
-  assign can_issue = parity_q && clock_on && sweep_done && !sweep_active && !drop && !bist.enable;
-  assign push_room = push_count + {1'b0, p1_valid && p1_kind == KIND_FLUSH} < 2'd2;
-  assign rsp_room = rsp_count + {2'b00, p1_valid && p1_kind != KIND_FLUSH} < 3'(RSP_DEPTH);
+  //
+  // Whatever can issue has opened the clock gate in the cycle before, or is
+  // on the spine now, so the gate enable is left out of the issue condition.
+  assign can_issue = parity_q && sweep_done && !sweep_active && !drop && !bist.enable;
   assign miss_room = miss_count + {2'b00, p1_valid && p1_kind == KIND_QUEUE} < 3'(MISS_SLOTS);
+
+  // Push and response room are registered from the counts that the issue
+  // cycle will see. Both counts only change at apply or by a pop, and the
+  // operation in the read stage stays there through the issue cycle.
+  assign push_count_next = push_count + 2'(apply_cycle && push_enq) - 2'(push_valid && push_ready);
+  assign rsp_count_next = rsp_count + 3'(rsp_enq) - 3'(rsp_valid && rsp_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_room <= 1'b1;
+      rsp_room <= 1'b1;
+    end else begin
+      push_room <= push_count_next + 2'(p1_valid && p1_kind == KIND_FLUSH) < 2'd2;
+      rsp_room <= rsp_count_next + 3'(p1_valid && p1_kind != KIND_FLUSH) < 3'(RSP_DEPTH);
+    end
+  end
 
   assign flush_ok = flush_candidate_valid && push_room;
   assign miss_ok = miss_issue_valid && rsp_room && (miss_issue_fill || push_room);
   assign queue_ok = queue_head_valid && rsp_room && miss_room;
 
+  // The issue multiplexer follows the choice alone, and the issue slot only
+  // enables the load.
+  assign select_flush = !miss_ok && flush_ok && (flush_first_q || !queue_ok);
   assign take_miss = can_issue && miss_ok;
-  assign take_flush = can_issue && !miss_ok && flush_ok && (flush_first_q || !queue_ok);
-  assign take_queue = can_issue && !take_flush && !miss_ok && queue_ok;
+  assign take_flush = can_issue && select_flush;
+  assign take_queue = can_issue && !select_flush && !miss_ok && queue_ok;
   assign take_any = take_flush || take_miss || take_queue;
 
   always_comb begin
     flush_atomic = '0;
     flush_atomic.word_addr[2 +: BANK_W + INDEX_W] = {flush_candidate_index, BANK_W'(BANK)};
 
-    if (take_flush) begin
+    if (select_flush) begin
       issue_kind = KIND_FLUSH;
       issue_atomic = flush_atomic;
-    end else if (take_miss) begin
+    end else if (miss_ok) begin
       issue_kind = miss_issue_fill ? KIND_FILL : KIND_MISS;
       issue_atomic = miss_issue_atomic;
     end else begin
@@ -359,40 +386,30 @@ module bank
       check_ce_q <= 1'b0;
       tag_ce_q <= 1'b0;
       we_q <= 1'b0;
-      write_q <= 1'b0;
-      write_line_q <= 1'b0;
       sweep_write_q <= 1'b0;
     end else if (sweep_active) begin
       data_ce_q <= 1'b0;
       check_ce_q <= 1'b0;
       tag_ce_q <= 1'b1;
       we_q <= 1'b1;
-      write_q <= 1'b0;
-      write_line_q <= 1'b0;
       sweep_write_q <= 1'b1;
     end else if (drop) begin
       data_ce_q <= 1'b0;
       check_ce_q <= 1'b0;
       tag_ce_q <= 1'b0;
       we_q <= 1'b0;
-      write_q <= 1'b0;
-      write_line_q <= 1'b0;
       sweep_write_q <= 1'b0;
     end else if (parity_q) begin
       data_ce_q <= take_any && issue_kind != KIND_FILL;
       check_ce_q <= take_any && issue_kind != KIND_FILL;
       tag_ce_q <= take_any && issue_kind != KIND_FILL;
       we_q <= 1'b0;
-      write_q <= 1'b0;
-      write_line_q <= 1'b0;
       sweep_write_q <= 1'b0;
     end else begin
       data_ce_q <= write_line;
       check_ce_q <= write_line;
       tag_ce_q <= write_line || tag_clean;
       we_q <= write_line || tag_clean;
-      write_q <= write_line || tag_clean;
-      write_line_q <= write_line;
       sweep_write_q <= 1'b0;
     end
   end
@@ -404,7 +421,6 @@ module bank
       addr_q <= index_of(issue_atomic.word_addr);
     end else begin
       addr_q <= p2_index;
-      write_epoch_q <= p2_atomic.epoch;
     end
   end
 
@@ -466,7 +482,31 @@ module bank
 
   // WRITE DATA
   // Words read with an uncorrectable error go back with their stored check
-  // bits, so they still read as uncorrectable.
+  // bits, so they still read as uncorrectable. Such a word is kept as read,
+  // so its stored check bits are its fresh code XOR its syndrome. The
+  // syndrome and the injected flips enter the encoder's XOR tree as one more
+  // input, and the error class is registered at apply, which keeps the path
+  // to the check macro at the depth of the tree.
+  always_ff @(posedge gclk) begin
+    if (apply_cycle) begin
+      bad_write_q <= bad_q;
+    end
+  end
+
+  assign inject_flip = {inject_double_q, 1'b1};
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      check_flip[8 * w +: 8] = bad_write_q[w] ? syndrome_q[8 * w +: 8] : 8'd0;
+    end
+    data_wdata = line_q;
+    if (inject_q && inject_check_q) begin
+      check_flip[1:0] = check_flip[1:0] ^ inject_flip;
+    end else if (inject_q) begin
+      data_wdata[1:0] = line_q[1:0] ^ inject_flip;
+    end
+  end
+
   for (genvar w = 0; w < 4; w++) begin : gen_encode
     logic [7:0] check;
 
@@ -475,41 +515,47 @@ module bank
       .check (check)
     );
 
-    assign encoded_check[8 * w +: 8] = bad_q[w] ? raw_check_q[8 * w +: 8] : check;
-  end
-
-  // INJECTED ERRORS
-  assign inject_flip = {inject_double_q, 1'b1};
-
-  always_comb begin
-    data_wdata = line_q;
-    check_wdata = encoded_check;
-    if (inject_q && inject_check_q) begin
-      check_wdata[1:0] = encoded_check[1:0] ^ inject_flip;
-    end else if (inject_q) begin
-      data_wdata[1:0] = line_q[1:0] ^ inject_flip;
-    end
+    assign check_wdata[8 * w +: 8] = check ^ check_flip[8 * w +: 8];
   end
 
   assign tag_wdata = sweep_write_q ? '0 : tag_q;
 
   // CORRECT STAGE
+  // The decoders correct the words read now and class the syndromes
+  // registered with the line, which apply uses.
   for (genvar w = 0; w < 4; w++) begin : gen_decode
     secded72_decoder u_decoder (
-      .data          (data_rdata[64 * w +: 64]),
-      .check         (check_rdata[8 * w +: 8]),
-      .data_out      (corrected_line[64 * w +: 64]),
-      .corrected     (word_corrected[w]),
-      .uncorrectable (word_uncorrectable[w])
+      .data            (data_rdata[64 * w +: 64]),
+      .check           (check_rdata[8 * w +: 8]),
+      .data_out        (corrected_line[64 * w +: 64]),
+      .syndrome        (syndrome[8 * w +: 8]),
+      .stored_syndrome (syndrome_q[8 * w +: 8]),
+      .corrected       (word_corrected[w]),
+      .uncorrectable   (bad_q[w])
     );
   end
 
   // The read in the cycle before this one missed the write of the operation
   // ahead, so that write's line and tag are used instead. A flush does not
   // take a newer epoch's write, which must stay out of the closed epoch.
-  assign write_newer = write_line_q && write_epoch_q != closed_epoch;
-  assign same_index_write = write_q && addr_q == p1_index;
-  assign forward = same_index_write && !(p1_kind == KIND_FLUSH && write_newer);
+  // The choice is registered at the apply of the operation ahead, because it
+  // selects over the whole line and its fan-out would not fit behind the
+  // index compare.
+  assign closed_epoch_next = close_valid ? close_epoch : closed_epoch;
+  assign index_match = p2_index == p1_index;
+  assign newer_next = write_line && !p2_bad && p2_atomic.epoch != closed_epoch_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || sweep_active || drop || parity_q) begin
+      same_index_write <= 1'b0;
+      write_newer <= 1'b0;
+      forward <= 1'b0;
+    end else begin
+      same_index_write <= (write_line || tag_clean) && index_match;
+      write_newer <= newer_next;
+      forward <= (write_line || tag_clean) && index_match && !(p1_kind == KIND_FLUSH && newer_next);
+    end
+  end
 
   always_comb begin
     if (p1_kind == KIND_FILL) begin
@@ -517,27 +563,28 @@ module bank
       tag_next = '0;
       tag_next[TAG_VALID_BIT] = 1'b1;
       tag_next[TAG_LINE_TAG_LSB +: LINE_TAG_W] = p1_line_tag;
-      bad_next = 4'd0;
-      raw_check_next = check_rdata;
+      syndrome_next = '0;
     end else if (forward) begin
       line_next = line_q;
       tag_next = tag_q;
-      bad_next = bad_q;
-      raw_check_next = raw_check_q;
+      syndrome_next = syndrome_q;
     end else begin
       line_next = corrected_line;
       tag_next = tag_rdata;
-      bad_next = word_uncorrectable;
-      raw_check_next = check_rdata;
+      syndrome_next = syndrome;
     end
   end
+
+  // The tag is compared on both sources before the forward choice, so the
+  // compare runs alongside the macro output and not behind the multiplexer.
+  assign read_hit = tag_rdata[TAG_VALID_BIT] && tag_rdata[TAG_LINE_TAG_LSB +: LINE_TAG_W] == p1_line_tag;
+  assign forward_hit = tag_q[TAG_VALID_BIT] && tag_q[TAG_LINE_TAG_LSB +: LINE_TAG_W] == p1_line_tag;
+  assign hit = p1_kind == KIND_FILL || (forward ? forward_hit : read_hit);
 
   assign next_valid = tag_next[TAG_VALID_BIT];
   assign next_dirty = next_valid && tag_next[TAG_DIRTY_BIT];
   assign next_epoch = tag_next[TAG_EPOCH_LSB +: 3];
-  assign hit = next_valid && tag_next[TAG_LINE_TAG_LSB +: LINE_TAG_W] == p1_line_tag;
   assign join_miss = p1_kind == KIND_QUEUE && miss_match;
-  assign bad_target = bad_next[p1_word];
   assign dirty_closed = next_dirty && next_epoch == closed_epoch[2:0];
 
   always_ff @(posedge gclk) begin
@@ -555,9 +602,7 @@ module bank
       p2_atomic <= p1_atomic;
       p2_hit <= hit;
       p2_join <= join_miss;
-      p2_bad <= bad_target;
-      p2_cow <= p1_atomic_kind && !join_miss && hit && !bad_target && dirty_closed &&
-                p1_atomic.epoch != closed_epoch;
+      p2_cow <= p1_atomic_kind && !join_miss && hit && dirty_closed && p1_atomic.epoch != closed_epoch;
       p2_victim <= p1_atomic_kind && !join_miss && !hit && next_dirty;
       p2_flush_push <= !p1_atomic_kind && dirty_closed;
       p2_flush_clean <= !p1_atomic_kind && dirty_closed && !(same_index_write && write_newer);
@@ -565,16 +610,22 @@ module bank
   end
 
   // ECC EVENTS
-  assign read_reported = parity_q && p1_valid && p1_kind != KIND_FILL && !forward &&
-                         tag_rdata[TAG_VALID_BIT];
+  // Errors are classed at apply from the syndromes registered with the line.
+  assign read_reported = p1_kind != KIND_FILL && !forward && tag_rdata[TAG_VALID_BIT];
+
+  always_ff @(posedge gclk) begin
+    if (parity_q && p1_valid) begin
+      p2_reported <= read_reported;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       corrected <= 1'b0;
       uncorrectable <= 1'b0;
     end else begin
-      corrected <= read_reported && word_corrected != 4'd0;
-      uncorrectable <= read_reported && word_uncorrectable != 4'd0;
+      corrected <= apply_cycle && p2_valid && p2_reported && word_corrected != 4'd0;
+      uncorrectable <= apply_cycle && p2_valid && p2_reported && bad_q != 4'd0;
     end
   end
 
@@ -592,17 +643,29 @@ module bank
   end
 
   // A flush read of this index in the read stage now pushes the line as it
-  // stood before this write, so the copy on write is left to it.
-  assign flush_reading = p1_valid && p1_kind == KIND_FLUSH && p1_index == p2_index;
+  // stood before this write, so the copy on write is left to it. The match
+  // is registered when the flush issues, as this operation enters apply.
+  always_ff @(posedge gclk) begin
+    if (parity_q) begin
+      flush_reading <= take_flush && flush_candidate_index == p1_index;
+    end
+  end
+
+  assign cow = p2_valid && p2_cow && !flush_reading;
 
   // The entry held for a flush in the read stage is not given to an atomic.
   assign push_space = push_count + {1'b0, p1_valid && p1_kind == KIND_FLUSH} < 2'd2;
-  assign retry = p2_valid && ((p2_cow && !flush_reading) || p2_victim) && !push_space;
-  assign cow_push = p2_valid && p2_cow && !flush_reading && push_space;
+  assign retry = p2_valid && (cow || p2_victim) && !push_space;
+  assign cow_push = cow && push_space;
   assign victim_push = p2_valid && p2_victim && push_space;
 
   assign complete = p2_valid && p2_kind != KIND_FLUSH && !p2_join && p2_hit && !retry;
-  assign write_line = complete && !p2_bad;
+  assign write_line = complete;
+
+  // An atomic on a word with an uncorrectable error is not applied. Its line
+  // is still written back as it was read, so that the error class stays out
+  // of the write decision, and its copy on write then leaves the line clean.
+  assign p2_bad = bad_q[p2_word];
   assign tag_clean = victim_push || (p2_valid && p2_kind == KIND_FLUSH && p2_flush_clean);
 
   // The tag keeps three epoch bits. A dirty line is never more than two
@@ -616,30 +679,37 @@ module bank
 
   // The line and tag registers hold the read line through apply, then the
   // written line through the write cycle, where the next read forwards it.
+  // The new word goes into the line register before the write decision is
+  // known, so the adder does not wait for it. A line that is not written
+  // back is neither forwarded nor pushed afterwards.
+  assign apply_update = apply_cycle && p2_valid && p2_kind != KIND_FLUSH && !p2_join && p2_hit && !p2_bad;
+
   always_ff @(posedge gclk) begin
     if (parity_q && p1_valid) begin
       line_q <= line_next;
       tag_q <= tag_next;
-      bad_q <= bad_next;
-      raw_check_q <= raw_check_next;
+      syndrome_q <= syndrome_next;
       old_q <= line_next[64 * p1_word +: 64];
-    end else if (apply_cycle && write_line) begin
+    end else begin
       // Constant word selects only. Yosys reads a variable part-select write
       // as a shift by a negative offset, which Verilator evaluates wrongly.
       for (int w = 0; w < 4; w++) begin
-        if (p2_word == 2'(w)) begin
+        if (apply_update && p2_word == 2'(w)) begin
           line_q[64 * w +: 64] <= new_word;
         end
       end
-      tag_q[TAG_DIRTY_BIT] <= 1'b1;
-      tag_q[TAG_EPOCH_LSB +: 3] <= p2_atomic.epoch[2:0];
-    end else if (apply_cycle && tag_clean) begin
-      tag_q[TAG_DIRTY_BIT] <= 1'b0;
+
+      if (apply_cycle && write_line && !p2_bad) begin
+        tag_q[TAG_DIRTY_BIT] <= 1'b1;
+        tag_q[TAG_EPOCH_LSB +: 3] <= p2_atomic.epoch[2:0];
+      end else if (apply_cycle && (tag_clean || cow_push)) begin
+        tag_q[TAG_DIRTY_BIT] <= 1'b0;
+      end
     end
   end
 
   // DIRTY MAPS
-  assign map_set = apply_cycle && write_line &&
+  assign map_set = apply_cycle && write_line && !p2_bad &&
                    !(flush_reading && p2_atomic.epoch == closed_epoch);
   assign map_clear = apply_cycle && (cow_push || victim_push);
   assign map_clear_parity = p2_victim ? tag_q[TAG_EPOCH_LSB] : closed_epoch[0];
@@ -669,7 +739,7 @@ module bank
                         (p2_valid && (p2_kind == KIND_FLUSH || p2_atomic.epoch == closed_epoch));
 
   // MISS BUFFER
-  bank_miss_buffer u_miss (
+  bank_miss_buffer #(.BANK(BANK)) u_miss (
     .clk             (gclk),
     .rst_n           (rst_n),
     .test_mode       (test_mode),
@@ -706,12 +776,12 @@ module bank
   );
 
   // PUSH BUFFER
-  bank_push_buffer u_push (
+  bank_push_buffer #(.BANK(BANK)) u_push (
     .clk          (gclk),
     .rst_n        (rst_n),
     .drop         (drop),
     .enq_valid    (apply_cycle && push_enq),
-    .enq_line     ({tag_q[TAG_LINE_TAG_LSB +: LINE_TAG_W], p2_index, BANK_W'(BANK)}),
+    .enq_line     ({tag_q[TAG_LINE_TAG_LSB +: LINE_TAG_W], p2_index}),
     .enq_data     (line_q),
     .enq_epoch    (push_enq_epoch),
     .push_valid   (push_valid),

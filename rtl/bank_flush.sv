@@ -33,10 +33,12 @@ module bank_flush
   logic [255:0] take_select;
   logic [255:0] set_mask [2];
   logic [255:0] clear_mask [2];
-  logic [255:0] closed_map;
-  logic [15:0]  group_any;
-  logic [3:0]   group;
-  logic [15:0]  group_bits;
+  logic [15:0]  group_any [2];
+  logic [15:0]  closed_groups;
+  logic [3:0]   first_group;
+  logic [3:0]   group_q;
+  logic [15:0]  group_bits [2];
+  logic [15:0]  closed_bits;
   logic [3:0]   bit_in_group;
   logic         closed_map_empty;
   logic         complete;
@@ -70,25 +72,46 @@ module bank_flush
   // The search works on the registered map, so a candidate can name a line
   // cleared in the cycle before. Such a flush read finds the line clean or
   // dirty in a newer epoch and pushes nothing.
-  assign closed_map = map[closed_epoch[0]];
-  assign closed_map_empty = closed_map == '0;
-
+  //
+  // The search has two levels. The first group of 16 lines with a dirty bit
+  // is registered, and the next cycle picks the first line within it. A
+  // group found empty by then gives no candidate for that cycle.
   always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      group_any[g] = closed_map[16 * g +: 16] != 16'd0;
-    end
-
-    group = 4'd0;
-    for (int g = 15; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group = 4'(g);
+    for (int p = 0; p < 2; p++) begin
+      for (int g = 0; g < 16; g++) begin
+        group_any[p][g] = map[p][16 * g +: 16] != 16'd0;
       end
     end
 
-    group_bits = closed_map[16 * group +: 16];
+    closed_groups = closed_epoch[0] ? group_any[1] : group_any[0];
+    first_group = 4'd0;
+    for (int g = 15; g >= 0; g--) begin
+      if (closed_groups[g]) begin
+        first_group = 4'(g);
+      end
+    end
+  end
+
+  assign closed_map_empty = closed_groups == 16'd0;
+
+  always_ff @(posedge clk) begin
+    group_q <= first_group;
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      group_bits[p] = '0;
+      for (int g = 0; g < 16; g++) begin
+        if (group_q == 4'(g)) begin
+          group_bits[p] = map[p][16 * g +: 16];
+        end
+      end
+    end
+
+    closed_bits = closed_epoch[0] ? group_bits[1] : group_bits[0];
     bit_in_group = 4'd0;
     for (int b = 15; b >= 0; b--) begin
-      if (group_bits[b]) begin
+      if (closed_bits[b]) begin
         bit_in_group = 4'(b);
       end
     end
@@ -98,9 +121,9 @@ module bank_flush
     if (!rst_n || drop) begin
       candidate_valid <= 1'b0;
     end else begin
-      candidate_valid <= pending && !closed_map_empty;
+      candidate_valid <= pending && closed_bits != 16'd0;
     end
-    candidate_index <= {group, bit_in_group};
+    candidate_index <= {group_q, bit_in_group};
   end
 
   // FLUSH COMMAND

@@ -1,7 +1,9 @@
 // Miss buffer of one bank: parked atomics, fill requests and fill landing registers.
 module bank_miss_buffer
   import windlass_pkg::*;
-(
+#(
+  parameter int BANK = 0
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   test_mode,
@@ -51,6 +53,7 @@ module bank_miss_buffer
 );
 
   localparam int N = MISS_SLOTS;
+  localparam int LANDINGS = 2;
 
   atomic_t                entry [N];
   logic [N-1:0]           valid;
@@ -59,10 +62,18 @@ module bank_miss_buffer
   logic [N-1:0]           landed;
   logic [N-1:0]           in_flight;
   logic [N-1:0]           older [N];     // older[s][k]: entry k arrived before entry s
-  logic [255:0]           landing [N];
+  logic [N-1:0]           same_index [N];
+  logic [255:0]           landing [LANDINGS];
+  logic [LANDINGS-1:0]    landing_busy;
+  logic [1:0]             landing_owner [LANDINGS];
+  logic                   landing_free;
+  logic                   free_landing;
+  logic                   release_landing;
 
   logic [INDEX_W-1:0]     entry_index [N];
+  logic [INDEX_W-1:0]     alloc_index;
   logic [LINE_ADDR_W-1:0] entry_line [N];
+  logic [LINE_ADDR_W-1:BANK_W] request_line_q;
   logic [N-1:0]           oldest_of_index;
   logic [N-1:0]           eligible;
   logic [N-1:0]           request_wanted;
@@ -70,21 +81,24 @@ module bank_miss_buffer
   logic [1:0]             request_slot;
   logic                   request_found;
   logic                   request_blocked;
+  logic                   request_load;
 
   // ENTRY FIELDS
   always_comb begin
     for (int s = 0; s < N; s++) begin
       entry_index[s] = index_of(entry[s].word_addr);
-      entry_line[s] = entry[s].word_addr[WORD_ADDR_W-1:2];
+      entry_line[s] = {entry[s].word_addr[WORD_ADDR_W-1:2+BANK_W], BANK_W'(BANK)};
     end
   end
 
   // ORDER WITHIN ONE INDEX
+  // Index matches between entries are kept in flops, set at allocation. The
+  // match is symmetric, so only the entries above the diagonal are read.
   always_comb begin
     for (int s = 0; s < N; s++) begin
       oldest_of_index[s] = 1'b1;
       for (int k = 0; k < N; k++) begin
-        if (k != s && valid[k] && older[s][k] && entry_index[k] == entry_index[s]) begin
+        if (k != s && valid[k] && older[s][k] && (k < s ? same_index[k][s] : same_index[s][k])) begin
           oldest_of_index[s] = 1'b0;
         end
       end
@@ -129,6 +143,8 @@ module bank_miss_buffer
   end
 
   // ENTRY STATE
+  assign alloc_index = index_of(alloc_atomic.word_addr);
+
   always_ff @(posedge clk) begin
     if (!rst_n || drop) begin
       valid <= '0;
@@ -143,6 +159,8 @@ module bank_miss_buffer
         for (int k = 0; k < N; k++) begin
           older[alloc_slot][k] <= valid[k];
           older[k][alloc_slot] <= 1'b0;
+          same_index[alloc_slot][k] <= entry_index[k] == alloc_index;
+          same_index[k][alloc_slot] <= entry_index[k] == alloc_index;
         end
       end
 
@@ -161,7 +179,7 @@ module bank_miss_buffer
         in_flight[issue_slot] <= 1'b1;
       end
 
-      if (!fill_req_valid && request_found && !request_blocked) begin
+      if (request_load) begin
         asked[request_slot] <= 1'b1;
       end
 
@@ -202,6 +220,8 @@ module bank_miss_buffer
     end
   end
 
+  assign request_load = !fill_req_valid && request_found && !request_blocked && landing_free;
+
   always_ff @(posedge clk) begin
     if (!rst_n || drop) begin
       fill_req_valid <= 1'b0;
@@ -209,21 +229,48 @@ module bank_miss_buffer
       if (fill_req_ready) begin
         fill_req_valid <= 1'b0;
       end
-    end else if (request_found && !request_blocked) begin
+    end else if (request_load) begin
       fill_req_valid <= 1'b1;
       fill_req_slot <= request_slot;
-      fill_req_line <= entry_line[request_slot];
+      request_line_q <= entry_line[request_slot][LINE_ADDR_W-1:BANK_W];
     end
   end
 
+  // The bank bits of a line address are this bank's number. They are not
+  // kept here, and those of the atomics held in the bank are never read.
+  assign fill_req_line = {request_line_q, BANK_W'(BANK)};
+
   // LANDING REGISTERS
-  for (genvar s = 0; s < N; s++) begin : gen_landing
+  // A fill request goes out only with a landing register bound to its slot,
+  // so at most two fills of this bank are in flight. Fill data has no ready,
+  // and two registers hold what can arrive before the fills are applied. The
+  // register is freed when its fill passes apply.
+  assign landing_free = landing_busy != '1;
+  assign free_landing = landing_busy[0];
+  assign release_landing = resolve_valid && leader[resolve_slot] && !resolve_miss && !resolve_retry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || drop) begin
+      landing_busy <= '0;
+    end else begin
+      for (int r = 0; r < LANDINGS; r++) begin
+        if (request_load && free_landing == r[0]) begin
+          landing_busy[r] <= 1'b1;
+          landing_owner[r] <= request_slot;
+        end else if (release_landing && landing_owner[r] == resolve_slot) begin
+          landing_busy[r] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar r = 0; r < LANDINGS; r++) begin : gen_landing
     logic         landing_clk;
     logic [255:0] landing_q;
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (fill_valid && fill_slot == 2'(s)),
+      .enable    (fill_valid && landing_busy[r] && landing_owner[r] == fill_slot),
       .test_mode (test_mode),
       .gclk      (landing_clk)
     );
@@ -232,10 +279,10 @@ module bank_miss_buffer
       landing_q <= fill_data;
     end
 
-    assign landing[s] = landing_q;
+    assign landing[r] = landing_q;
   end
 
-  assign landing_data = landing[landing_slot];
+  assign landing_data = landing_busy[1] && landing_owner[1] == landing_slot ? landing[1] : landing[0];
 
   // STATUS
   always_comb begin

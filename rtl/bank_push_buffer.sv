@@ -1,14 +1,16 @@
 // Two-line buffer from a bank to the write channel.
 module bank_push_buffer
   import windlass_pkg::*;
-(
+#(
+  parameter int BANK = 0
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   drop,
 
   // ENQUEUE AT APPLY
   input  logic                   enq_valid,
-  input  logic [LINE_ADDR_W-1:0] enq_line,
+  input  logic [LINE_ADDR_W-1:BANK_W] enq_line,
   input  logic [255:0]           enq_data,
   input  logic [EPOCH_W-1:0]     enq_epoch,
 
@@ -28,7 +30,7 @@ module bank_push_buffer
 );
 
   logic [1:0]             valid;
-  logic [LINE_ADDR_W-1:0] line_q [2];
+  logic [LINE_ADDR_W-1:BANK_W] line_q [2];   // bank bits are the bank's number
   logic [255:0]           data_q [2];
   logic [EPOCH_W-1:0]     epoch_q [2];
   logic                   pop;
@@ -66,14 +68,15 @@ module bank_push_buffer
   end
 
   assign push_valid = valid[0];
-  assign push_line = line_q[0];
+  assign push_line = {line_q[0], BANK_W'(BANK)};
   assign push_data = data_q[0];
   assign push_epoch = epoch_q[0];
 
   // STATUS
   assign count = {1'b0, valid[0]} + {1'b0, valid[1]};
   assign line_valid = valid;
-  assign line = line_q;
+  assign line[0] = {line_q[0], BANK_W'(BANK)};
+  assign line[1] = {line_q[1], BANK_W'(BANK)};
   assign holds_closed = (valid[0] && epoch_q[0] == closed_epoch) ||
                         (valid[1] && epoch_q[1] == closed_epoch);
 

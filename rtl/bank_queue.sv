@@ -27,10 +27,6 @@ module bank_queue
   logic [1:0] tail;
   logic [2:0] count_q;
   logic [1:0] accepted;
-  logic       bypass;
-  logic       write_first;
-  logic       write_second;
-  logic [1:0] second_position;
 
   // INCOMING SLOTS
   assign first_in = in_valid[0] ? in_atomic[0] : in_atomic[1];
@@ -40,18 +36,16 @@ module bank_queue
   assign head_valid = count_q != 3'd0 || in_valid != 2'b00;
   assign head = count_q != 3'd0 ? entry[head_q] : first_in;
 
-  // An atomic taken straight from the spine is never written here.
-  assign bypass = take && count_q == 3'd0;
+  // Arrivals are written whether or not the head is taken, so the entry
+  // enables do not wait for the issue decision. An atomic taken straight
+  // from the spine is written and skipped in the same cycle.
   assign tail = head_q + count_q[1:0];
-  assign write_first = accepted != 2'd0 && !bypass;
-  assign write_second = accepted == 2'd2;
-  assign second_position = write_first ? tail + 2'd1 : tail;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (write_first && tail == 2'(e)) begin
+      if (accepted != 2'd0 && tail == 2'(e)) begin
         entry[e] <= first_in;
-      end else if (write_second && second_position == 2'(e)) begin
+      end else if (accepted == 2'd2 && tail + 2'd1 == 2'(e)) begin
         entry[e] <= in_atomic[1];
       end
     end
@@ -62,7 +56,7 @@ module bank_queue
       head_q <= 2'd0;
       count_q <= 3'd0;
     end else begin
-      head_q <= head_q + {1'b0, take && !bypass};
+      head_q <= head_q + {1'b0, take};
       count_q <= count_q + {1'b0, accepted} - {2'b00, take};
     end
   end

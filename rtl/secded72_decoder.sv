@@ -3,6 +3,8 @@ module secded72_decoder (
   input  logic [63:0] data,
   input  logic [7:0]  check,
   output logic [63:0] data_out,
+  output logic [7:0]  syndrome,
+  input  logic [7:0]  stored_syndrome,   // registered syndrome of the word
   output logic        corrected,
   output logic        uncorrectable
 );
@@ -20,8 +22,8 @@ module secded72_decoder (
   };
 
   logic [7:0]  recomputed;
-  logic [7:0]  syndrome;
   logic [63:0] flip;
+  logic [63:0] stored_match;
   logic        check_bit_error;
 
   secded72_encoder u_encoder (
@@ -44,8 +46,19 @@ module secded72_decoder (
   assign data_out = data ^ flip;
 
   // ERROR CLASS
-  assign check_bit_error = syndrome != 8'd0 && (syndrome & (syndrome - 8'd1)) == 8'd0;
-  assign corrected = (|flip) | check_bit_error;
-  assign uncorrectable = (syndrome != 8'd0) & ~corrected;
+  // The class is taken from the syndrome once registered, because the column
+  // match and its OR do not fit behind the syndrome in one cycle.
+  always_comb begin
+    for (int j = 0; j < 64; j++) begin
+      stored_match[j] = 1'b1;
+      for (int k = 0; k < 8; k++) begin
+        stored_match[j] = stored_match[j] & (stored_syndrome[k] == ROW[k][j]);
+      end
+    end
+  end
+
+  assign check_bit_error = stored_syndrome != 8'd0 && (stored_syndrome & (stored_syndrome - 8'd1)) == 8'd0;
+  assign corrected = (|stored_match) | check_bit_error;
+  assign uncorrectable = (stored_syndrome != 8'd0) & ~corrected;
 
 endmodule
