@@ -87,11 +87,10 @@ proc branch_taps {root} {
 
 # Moves the clock input iterm to the tap that brings the arrival at pin
 # nearest to target without passing ceiling; returns the arrival at pin
-# afterwards. Only nets that pass within 20 um and taps at most one level up
-# are taken,
-# because a long wire on a high net of the tree delays every sink below it.
-# That wire adds delay that the tap's own arrival does not show, so the six
-# most likely taps are tried and measured.
+# afterwards. Only nets that pass within 20 um are taken, because a long wire
+# on a high net of the tree delays every sink below it, and taps up to 40 ps
+# early, which buffers can make up. The new wire adds delay that the tap's own
+# arrival does not show, so the six likeliest taps are tried and measured.
 proc retap {iterm pin target ceiling} {
   set now [tap_arrival $pin]
   set offset [expr {$now - [tap_arrival [sta_pin $iterm]]}]
@@ -106,7 +105,7 @@ proc retap {iterm pin target ceiling} {
     if {$distance > 20 * $dbu} continue
     if {[$output getNet] eq [$iterm getNet]} continue
     set time [tap_arrival [sta_pin $output]]
-    if {$time eq "" || $time + $offset > $ceiling + 10.0 || $time + $offset < $now - 60.0} continue
+    if {$time eq "" || $time + $offset > $ceiling + 10.0 || $time + $offset < $target - 40.0} continue
     lappend candidates [list $output [expr {abs($time + $offset - $target)}]]
   }
 
@@ -238,7 +237,9 @@ foreach inst [$block getInsts] {
     error "no clock gate drives $name"
   }
   set flops [dict get $unit_mean $unit]
-  set target [expr {$flops - 40.0}]
+  # Repair after the tree moves the macros about 4 ps later, so the aim lies
+  # below the middle of the window.
+  set target [expr {$flops - 43.0}]
   set before [tap_arrival [sta_pin [$inst findITerm clk]]]
   # a second round climbs one level more where the first fell short
   foreach round {1 2} {
@@ -277,6 +278,7 @@ foreach clock {clk hclk} {
     set after [retap [$inst findITerm CLK] $pin $mean [expr {$mean + 20.0}]]
     if {abs($after - $mean) > 30.0} { incr outside }
   }
+
   puts [format "Port registers of %s: %d, mean %.1f ps, %d still more than 30 ps away" \
     $clock [llength $port_pins] $mean $outside]
 }

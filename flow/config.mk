@@ -48,6 +48,7 @@ export HOLD_SLACK_MARGIN = 10
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(WINDLASS_ROOT)/flow/global_route.tcl
 # The ASAP7 technology LEF has no antenna rules.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

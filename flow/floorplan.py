@@ -16,6 +16,7 @@ MACRO_ROW_HEIGHT = 84.0
 MIN_CENTRE_BAND = 24.0
 MIN_CHANNEL = 16.0           # two pin edges, their keep-outs and the hold buffers between
 MIN_EAST_STRIP = 20.0
+MIN_GAP = 1.0                # macro clear of the other row's macro edge
 UNIT_DENSITY = 0.5           # cell density planned for the east strip and the log channels
 PIN_EDGE_KEEPOUT = 3.0       # soft blockage in front of every macro pin edge
 SCAN_CHAINS = 32
@@ -192,10 +193,16 @@ def main():
                  f" found {len(logs)} log and {len(macros)} macros in all")
 
     # A row holds two log macros facing their channel, then half the banks in
-    # pairs. Each pair (A, B) reads west to east: A's check and tag macros, a
-    # channel, A's data macro back to back with B's, a channel, and B's check
-    # and tag macros. Every macro of a bank faces the same channel, where its
-    # read data, check bits and tag meet at the decoder.
+    # pairs. Every macro of a bank faces the same channel, where its read data,
+    # check bits and tag meet at the decoder. In the north row a pair (A, B)
+    # reads west to east: A's check and tag macros, a channel, A's data macro
+    # back to back with B's, a channel, and B's check and tag macros. Over a
+    # macro only M6 runs east-west, so where both rows hold a macro the centre
+    # band alone carries the wiring between west and east, and it is too
+    # narrow for that. The south row therefore leaves open the width of the
+    # north pair's data macros: its pair reads C's data macro, a channel, C's
+    # check and tag macros, the open width, D's check and tag macros, a
+    # channel, and D's data macro.
     pairs = [(b, b + 1) for b in range(0, bank_count, 2)]
     row_pairs = {True: pairs[:len(pairs) // 2], False: pairs[len(pairs) // 2:]}
     column = max(sizes[CHECK][0], sizes[TAG][0])
@@ -210,6 +217,8 @@ def main():
         sys.exit(f"floorplan: core {core_w:.1f} um is too narrow for the macro rows")
 
     m5 = tracks["M5"]
+    walls = []
+    south_channels = []
     for north in (True, False):
         row_logs = logs[:2] if north else logs[2:]
         top = core[3] - MACRO_ROW_HEIGHT if north else core[1]
@@ -227,11 +236,24 @@ def main():
         x = core[0]
         x = row_logs[0].place(x, top, True, north, m5)
         x = row_logs[1].place(x + log_channel, top, False, north, m5)
-        for a, b in row_pairs[north]:
-            x = stack(a, x, True)
-            x = banks[a][0].place(x + channel, top, False, north, m5)
-            x = banks[b][0].place(x, top, True, north, m5)
-            x = stack(b, x + channel, False)
+        for index, (a, b) in enumerate(row_pairs[north]):
+            if north:
+                pair_start = x
+                x = stack(a, x, True)
+                x = banks[a][0].place(x + channel, top, False, north, m5)
+                wall = (banks[a][0].x, banks[a][0].x + 2 * sizes[DATA][0])
+                x = banks[b][0].place(x, top, True, north, m5)
+                x = stack(b, x + channel, False)
+                walls.append((pair_start, wall, x))
+            else:
+                pair_start, wall, pair_end = walls[index]
+                banks[a][0].place(pair_start, top, True, north, m5)
+                stack(a, wall[0] - column - MIN_GAP, False)
+                stack(b, wall[1] + MIN_GAP, True)
+                banks[b][0].place(pair_end - banks[b][0].width - 0.5, top, False, north, m5)
+                south_channels += [min(banks[a][1].x, banks[a][2].x) - banks[a][0].x - banks[a][0].width,
+                                   banks[b][0].x - max(m.x + m.width for m in banks[b][1:])]
+                x = pair_end
         row_end = x
     east_x = round(row_end, 4)
     placed = logs + [m for b in banks.values() for m in b]
@@ -344,7 +366,8 @@ def main():
         f"die                 {die[2]:8.3f} x {die[3]:.3f} um, margin {MARGIN} um",
         f"utilization         {(cell_area + macro_area) / (core_w * core_h):.1%} of the core",
         f"macro rows          2 x {MACRO_ROW_HEIGHT} um, centre band {band:.1f} um",
-        f"channels            log {log_channel:.2f} um, {bank_channels} for banks a row, {channel:.2f} um each",
+        f"channels            log {log_channel:.2f} um, banks north {channel:.2f} um,"
+        f" south {' and '.join(f'{w:.2f}' for w in south_channels)} um",
         f"east strip          from x = {east_x:.3f} um, {core[2] - east_x:.2f} um wide",
         f"pins                {len(pins)}: west {len(west)}, east {len(east)},"
         f" north {len(control) + 2 * SCAN_CHAINS}, south 2",

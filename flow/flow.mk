@@ -85,7 +85,7 @@ do-place:
 
 # CLOCK TREE
 cts: place
-	$(call stage,cts,$(WINDLASS_BUILD)/place.sha256 $(FLOW_SDC) $(TOOLS_DIR)tools.mk $(addprefix $(FLOW_DIR)/,post_cts.tcl clock_taps.tcl clock_report.tcl config.mk))
+	$(call stage,cts,$(WINDLASS_BUILD)/place.sha256 $(FLOW_SDC) $(TOOLS_DIR)tools.mk $(addprefix $(FLOW_DIR)/,post_cts.tcl clock_taps.tcl port_skew.tcl clock_report.tcl config.mk))
 
 do-cts:
 	$(STOCK_FLOW) do-cts
@@ -95,7 +95,7 @@ do-cts:
 # Global routing is judged on its own, by its overflow, paths and congestion
 # markers, before detailed routing starts.
 grt: cts
-	$(call stage,grt,$(WINDLASS_BUILD)/cts.sha256 $(FLOW_DIR)/config.mk)
+	$(call stage,grt,$(WINDLASS_BUILD)/cts.sha256 $(addprefix $(FLOW_DIR)/,global_route.tcl config.mk))
 
 do-grt:
 	$(STOCK_FLOW) do-5_1_grt

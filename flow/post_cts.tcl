@@ -1,10 +1,19 @@
-source $::env(WINDLASS_ROOT)/flow/clock_taps.tcl
-
 # TIMING AFTER THE TREE
 # The port budgets count from the mean clock arrival, which exists only now.
+# The SDC is read again after each change of the clock taps, since they shift
+# that mean a little.
 set ::clock_tree_built 1
+source $::env(WINDLASS_SDC)
+source $::env(WINDLASS_ROOT)/flow/clock_taps.tcl
 source $::env(WINDLASS_SDC)
 estimate_parasitics -placement
 repair_timing_helper
+
+source $::env(WINDLASS_ROOT)/flow/port_skew.tcl
+if {$::skewed} {
+  source $::env(WINDLASS_SDC)
+  estimate_parasitics -placement
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose

@@ -4,11 +4,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE).odb $::env(STAGE).sdc
 set out $::env(STAGE_OUT)
 
-# Routed stages are extracted, the others estimated by placement, since the
-# global routes are not kept in a new session.
+# Routed stages are extracted, the global route is estimated by its routes,
+# and the others by placement.
 if {[regexp {^(5_route|6_)} $::env(STAGE)]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {$::env(STAGE) eq "5_1_grt"} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
