@@ -87,11 +87,11 @@ proc branch_taps {root} {
 
 # Moves the clock input iterm to the tap that brings the arrival at pin
 # nearest to target without passing ceiling; returns the arrival at pin
-# afterwards. Only nets that pass within 20 um are taken, because a long wire
-# on a high net of the tree delays every sink below it, and taps up to 40 ps
+# afterwards. Only nets that pass within reach um are taken, because a long
+# wire on a high net of the tree delays every sink below it, and taps up to 40 ps
 # early, which buffers can make up. The new wire adds delay that the tap's own
 # arrival does not show, so the six likeliest taps are tried and measured.
-proc retap {iterm pin target ceiling} {
+proc retap {iterm pin target ceiling {reach 20}} {
   set now [tap_arrival $pin]
   set offset [expr {$now - [tap_arrival [sta_pin $iterm]]}]
   set box [[$iterm getInst] getBBox]
@@ -102,7 +102,7 @@ proc retap {iterm pin target ceiling} {
   foreach tap [branch_taps [branch_root [$iterm getNet]]] {
     lassign $tap output points
     set distance [tcl::mathfunc::min {*}[lmap {tap_x tap_y} $points { expr {abs($tap_x - $x) + abs($tap_y - $y)} }]]
-    if {$distance > 20 * $dbu} continue
+    if {$distance > $reach * $dbu} continue
     if {[$output getNet] eq [$iterm getNet]} continue
     set time [tap_arrival [sta_pin $output]]
     if {$time eq "" || $time + $offset > $ceiling + 10.0 || $time + $offset < $target - 40.0} continue
@@ -241,9 +241,10 @@ foreach inst [$block getInsts] {
   # below the middle of the window.
   set target [expr {$flops - 43.0}]
   set before [tap_arrival [sta_pin [$inst findITerm clk]]]
-  # a second round climbs one level more where the first fell short
-  foreach round {1 2} {
-    set tapped [retap [[$gate getInst] findITerm CLK] [sta_pin [$inst findITerm clk]] $target [expr {$target + 8.0}]]
+  # A second round reaches further where the first fell short. Few macros
+  # need it, so few long wires load the upper nets.
+  foreach reach {20 45} {
+    set tapped [retap [[$gate getInst] findITerm CLK] [sta_pin [$inst findITerm clk]] $target [expr {$target + 8.0}] $reach]
     set sized [size_chain [$inst findITerm clk] $target [expr {$target + 8.0}]]
     if {$sized <= $target + 10.0} break
   }
