@@ -17,7 +17,7 @@ sign-off configuration.
 
 ## Status
 
-Not signed off. The design is laid out through the clock tree (run r03 in
+Not signed off. The design is laid out through global routing (run r04 in
 `runs/runs.rst`, four banks, from commit 2e5578e); it is not yet routed, so
 no GDS, power, IR or DRC figure exists. Every open item stands in
 `signoff/pending` with its figure. The picture above is the placement of
@@ -28,8 +28,9 @@ r03 netlists (doc/checks.rst).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps | WNS -41.4 ps after the clock tree | r03 |
-| hold | no violation | +17.1 ps SS, +10.0 ps FF after the clock tree | r03 |
+| core clock at SS, 0.63 V, 100 C | 909 ps | WNS +1.1 ps at global route | r04 |
+| hold | no violation | +25.6 ps SS, +10.0 ps FF at global route | r04 |
+| global-route overflow | none | 11 gcell edges, free tracks left | r04 |
 | sustained atomics per 1000 cycles | at least 1950 | 970 (four banks), open | sign-off bench, `+test=workload` |
 | hit latency, west to east | at most 10 cycles | asserted in every run | `+test=hazards` |
 | placed cells | about 85,000 | 108,782 (95,301 synthesized) | r03 |
