@@ -206,7 +206,10 @@ def main():
     pairs = [(b, b + 1) for b in range(0, bank_count, 2)]
     row_pairs = {True: pairs[:len(pairs) // 2], False: pairs[len(pairs) // 2:]}
     column = max(sizes[CHECK][0], sizes[TAG][0])
-    row_macro_width = 2 * sizes[LOG][0] + len(row_pairs[True]) * (2 * column + 2 * sizes[DATA][0])
+    # Macros never abut: their edge obstructions break metal spacing on M1 to
+    # M4 if they touch, so a gap is left after the log and between data macros.
+    row_macro_width = (2 * sizes[LOG][0] + len(row_pairs[True]) * (2 * column + 2 * sizes[DATA][0])
+                       + (1 + 2 * len(row_pairs[True])) * MIN_GAP)
     east_w = max(MIN_EAST_STRIP, east_area / (core_h * UNIT_DENSITY))
     # The log channel is sized for the log unit's own cells. The bank channels
     # share the rest of the row.
@@ -238,11 +241,11 @@ def main():
         x = row_logs[1].place(x + log_channel, top, False, north, m5)
         for index, (a, b) in enumerate(row_pairs[north]):
             if north:
-                pair_start = x
-                x = stack(a, x, True)
+                pair_start = x + MIN_GAP
+                x = stack(a, pair_start, True)
                 x = banks[a][0].place(x + channel, top, False, north, m5)
-                wall = (banks[a][0].x, banks[a][0].x + 2 * sizes[DATA][0])
-                x = banks[b][0].place(x, top, True, north, m5)
+                x = banks[b][0].place(x + MIN_GAP, top, True, north, m5)
+                wall = (banks[a][0].x, x)
                 x = stack(b, x + channel, False)
                 walls.append((pair_start, wall, x))
             else:
