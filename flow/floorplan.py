@@ -17,6 +17,7 @@ MIN_CENTRE_BAND = 24.0
 MIN_CHANNEL = 16.0           # two pin edges, their keep-outs and the hold buffers between
 MIN_EAST_STRIP = 20.0
 MIN_GAP = 1.0                # macro clear of the other row's macro edge
+STACK_GAP = 0.96             # between check and tag macros: on the M4 grid, and under twice the row halo
 UNIT_DENSITY = 0.5           # cell density planned for the east strip and the log channels
 PIN_EDGE_KEEPOUT = 3.0       # soft blockage in front of every macro pin edge
 SCAN_CHAINS = 32
@@ -227,11 +228,12 @@ def main():
         top = core[3] - MACRO_ROW_HEIGHT if north else core[1]
 
         def stack(bank, x, pins_east):
-            # check and tag macros stacked in one column, pin edges aligned
+            # check and tag macros stacked in one column, pin edges aligned,
+            # the check macro flush with the core edge
             check, tag = banks[bank][1], banks[bank][2]
             edge = x + column if pins_east else x
             for macro, y in ((check, top + sizes[TAG][1] if north else top),
-                             (tag, top if north else top + sizes[CHECK][1])):
+                             (tag, top - STACK_GAP if north else top + sizes[CHECK][1] + STACK_GAP)):
                 left = edge - macro.width if pins_east else edge
                 macro.place(left, y, pins_east, north, m5)
             return max(check.x + check.width, tag.x + tag.width)
