@@ -27,5 +27,5 @@ per bank touching VSS and both macros' obstructions. The stacked check and
 tag macros touch, so the pin nearest their common edge has no legal access.
 Extraction again refused the layout because of the shorts.
 
-Next fix: a vertical gap of four rows (1.08 um) between the check and tag
-macros of each bank, taken from the centre band.
+Next fix: a vertical gap of 0.96 um between the check and tag macros of each
+bank, on the M4 grid and taken from the centre band.
