@@ -17,11 +17,12 @@ sign-off configuration.
 
 ## Status
 
-Not signed off. The design is laid out through global routing (run r04 in
-`runs/runs.rst`, four banks, from commit 2e5578e); it is not yet routed, so
-no GDS, power, IR or DRC figure exists. Every open item stands in
-`signoff/pending` with its figure. The picture above is the placement of
-r03. What is closed: the testbench's twelve runs pass on the RTL, sign-off's
+Not signed off. The design is laid out through detailed routing (run r06 in
+`runs/runs.rst`, four banks, from commit 2e5578e), but the router left 12
+markers where check and tag macros touch, so extraction refuses it and no
+GDS, power, IR or DRC figure exists yet. Every open item stands in
+`signoff/pending` with its figure. The picture above is run r06 after global
+routing (macros green, cells grey). What is closed: the testbench's twelve runs pass on the RTL, sign-off's
 lock, design, bench and coverage checks pass, and the project's own
 equivalence, four-state reset, idle-enable and scan-shift checks pass on the
 r03 netlists (doc/checks.rst).
