@@ -29,9 +29,10 @@ r03 netlists (doc/checks.rst).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps | WNS +1.1 ps at global route | r04 |
-| hold | no violation | +25.6 ps SS, +10.0 ps FF at global route | r04 |
-| global-route overflow | none | 11 gcell edges, free tracks left | r04 |
+| core clock at SS, 0.63 V, 100 C | 909 ps | WNS +7.7 ps at global route | r06 |
+| hold | no violation | +22.9 ps SS, +10.1 ps FF at global route | r06 |
+| global-route overflow | none | 3 gcell edges, free tracks left | r06 |
+| router markers | none | 12, all where check and tag macros touch | r06 |
 | sustained atomics per 1000 cycles | at least 1950 | 970 (four banks), open | sign-off bench, `+test=workload` |
 | hit latency, west to east | at most 10 cycles | asserted in every run | `+test=hazards` |
 | placed cells | about 85,000 | 108,782 (95,301 synthesized) | r03 |
