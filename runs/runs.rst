@@ -60,7 +60,28 @@ something.
      - not run
      - as r03
 
+   * - r05
+     - as r03
+     - detailed route
+     - as r03
+     - +1.1 at global route
+     - 0
+     - +10.0
+     - 11, with free tracks
+     - 23 router markers
+     - as r03
+   * - r06
+     - as r03
+     - detailed route
+     - as r03
+     - +7.7 at global route
+     - 0
+     - +10.1
+     - 3, with free tracks
+     - 12 router markers
+     - as r03
+
 r01 showed that eight banks are twice the planned size and past what sign-off
 fits on one level, so the bank count went to four (r02). r03 and r04 tried
-two arrangements of the four-bank macro rows. Detailed routing of r04 was
-started after the figures above and is not recorded here yet.
+two arrangements of the four-bank macro rows. r05 and r06 are the first detailed routes: touching macros left spacing
+faults and shorts, and r06's gaps between macro columns halved them.
