@@ -11,6 +11,7 @@ START_UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.02
 SCAN_CHAINS = 32
 SLVT_SHARE = 0.28
+STACK_GAP = 2.5                  # um between macros of one column
 MACROS = 16                      # data, check and tag macros of four banks, and four log macros
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 SUPPLY_LAYERS = {"M8", "M9"}
@@ -297,12 +298,13 @@ def main():
                 overlaps(probe, other[3]) for other_name, other in boxes.items() if other_name != name)
             if blocked:
                 facing.append(name)
-        # a macro is flush when it meets the core edge or stacks on one that does
+        # a macro is flush when it meets the core edge or stacks on one that
+        # does, with at most STACK_GAP between them
         flush = {n for n, b in boxes.items() if abs(b[3][3] - core[3]) < 1e-3 or abs(b[3][1] - core[1]) < 1e-3}
         stacked = True
         while stacked:
             stacked = {n for n, b in boxes.items() if n not in flush and any(
-                (abs(b[3][3] - boxes[f][3][1]) < 1e-3 or abs(b[3][1] - boxes[f][3][3]) < 1e-3)
+                (-1e-3 < boxes[f][3][1] - b[3][3] < STACK_GAP or -1e-3 < b[3][1] - boxes[f][3][3] < STACK_GAP)
                 and b[3][0] < boxes[f][3][2] and boxes[f][3][0] < b[3][2] for f in flush)}
             flush |= stacked
         flush = sorted(set(boxes) - flush)
