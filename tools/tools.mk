@@ -29,6 +29,10 @@ endef
 # registers on port paths must stay within 30 ps of the mean arrival.
 export CTS_ARGS = -max_skew 25
 
+# ROUTING
+# Repair on extracted parasitics after detailed routing.
+export POST_DETAIL_ROUTE_TCL = $(abspath $(TOOLS_DIR))/route_repair.tcl
+
 # SIMULATION
 # The testbench script builds with the simulator's Verilator-compatible front.
 export VERILATE = $(SIM_EXE) verilate
