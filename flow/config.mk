@@ -14,6 +14,7 @@ export SDC_FILE = $(WINDLASS_ROOT)/constraints/windlass_func.sdc
 export WINDLASS_SDC = $(SDC_FILE)
 
 # LIBRARIES
+export LAYER_PARASITICS_FILE = $(WINDLASS_ROOT)/flow/parasitics.tcl
 # The first threshold gives the clock buffers, ties, taps and fill.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC

@@ -61,7 +61,7 @@ do-synth:
 
 # FLOORPLAN
 floorplan: synth
-	$(call stage,floorplan,$(WINDLASS_BUILD)/synth.sha256 $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,floorplan.py config.mk pdn.tcl scan_replace.tcl))
+	$(call stage,floorplan,$(WINDLASS_BUILD)/synth.sha256 $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,floorplan.py config.mk parasitics.tcl pdn.tcl scan_replace.tcl))
 
 do-floorplan:
 	python3 $(FLOW_DIR)/floorplan.py --netlist $(WINDLASS_BUILD)/synth/windlass.v \
@@ -104,7 +104,7 @@ do-grt:
 	$(call picture,$(WINDLASS_BUILD)/grt.def,$(WINDLASS_BUILD)/grt.png,$(WINDLASS_BUILD)/grt_congestion.rpt)
 
 route: grt
-	$(call stage,route,$(WINDLASS_BUILD)/grt.sha256 $(FLOW_DIR)/config.mk)
+	$(call stage,route,$(WINDLASS_BUILD)/grt.sha256 $(FLOW_DIR)/config.mk $(TOOLS_DIR)tools.mk $(TOOLS_DIR)route_repair.tcl)
 
 do-route:
 	$(STOCK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
