@@ -446,10 +446,18 @@ Modes
 - Scan replaces all flops except the synchronizer and reset-synchronizer
   flops. Placement stitches them into 32 chains balanced to within one flop.
   A chain that passes between the two domains does so once, through a lockup
-  latch.
-- The four-bank trial synthesis has 25,530 flops that scan replaces, which
-  gives chains of 797 or 798 flops and a shift of about 8 us.
-- ``scan_out`` is tied low in the RTL. The chains exist only in the netlist.
+  latch, from the fabric flops to the core flops, so every chain ends on a
+  core flop. The fabric tree is shorter than the core tree, and a chain that
+  ended on a fabric flop missed hold at ``scan_out`` in shift mode.
+- The final layout has 23,602 scan flops in chains of 737 or 738 flops, a
+  shift of about 7.4 us at 100 MHz.
+- ``scan_out`` is tied low in the RTL. The chains exist only in the netlist,
+  where each ``scan_out`` is the AND of its last flop and ``test_mode``, so
+  it stays low in functional mode as in the RTL.
+- Shift mode holds both resets released, since a reset would clear the
+  shifted bits. Functional crossings between the clocks that end on a D pin
+  are not checked for hold in shift mode, because every scan flop then takes
+  its scan input and the other flops are synchronizer stages.
 
 Power intent
 ------------

@@ -224,6 +224,9 @@ def trace_chains(layout):
                     stops.append(("latch", inst))
                 elif pin == "A" and re.match(r"(BUF|INV|HB)", master) and (inst, "Y") in net_of:
                     todo.append(net_of[(inst, "Y")])
+                elif pin == "A" and inst == f"scan_out_gate_{chain}" and (inst, "Y") in net_of:
+                    # the gate that holds scan_out low outside test mode
+                    todo.append(net_of[(inst, "Y")])
         return stops
 
     chains = []

@@ -185,7 +185,7 @@ proc pad_clock {iterm target} {
   while {$now < $target - 8.0} {
     set name clock_pad_[expr {$::clock_pads + 1}]
     set old_net [$iterm getNet]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_y]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block $master $name]
     [$buffer findITerm A] connect $old_net

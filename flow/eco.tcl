@@ -1,5 +1,5 @@
 # Loaded by the stock flow's run target with ECO_RESULTS and ECO_EDITS set.
-# Writes 6_1_fill.odb and its SDC into ECO_RESULTS, where the stock final
+# Writes 6_1_fill.odb and its SDCs into ECO_RESULTS, where the stock final
 # report and GDS merge take them up.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -40,3 +40,6 @@ puts "ECO: [llength $edits] edit scripts, [llength [lsort -unique $::eco_nets]] 
 check_placement -verbose
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
 write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
+# The stock final report reads 6_final.sdc, which its own rule would copy
+# from a routing result that this variant does not have.
+write_sdc -no_timestamp $::env(ECO_RESULTS)/6_final.sdc

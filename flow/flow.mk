@@ -130,7 +130,7 @@ do-eco:
 	mkdir -p $(ECO_RESULTS)
 	$(STOCK_FLOW) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
 	  ECO_EDITS="$(abspath $(ECO_EDITS))" ECO_RESULTS=$(ECO_RESULTS)
-	$(STOCK_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(STOCK_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.def $(WINDLASS_BUILD)/final.def
 	cp $(ECO_RESULTS)/6_final.gds $(WINDLASS_BUILD)/final.gds
 	cp $(ECO_RESULTS)/6_final.v $(WINDLASS_BUILD)/final.v

@@ -42,10 +42,12 @@ set flops [lsort -integer -index 2 $flops]
 set total [llength $flops]
 if {$total < $chain_count} { error "only $total scan flops for $chain_count chains" }
 
-# Clocks in chain order: the core clock first, so that a chain changes clock
-# once at most.
+# Clocks in chain order: the core clock last, so that a chain changes clock
+# once at most and every chain ends on a core flop. scan_out is timed against
+# the core clock in both modes, and a chain that ended on a fabric flop, whose
+# tree is shorter, missed hold at scan_out by 120 ps in shift mode.
 set clocks [lsort -unique [lmap flop $flops { lindex $flop 1 }]]
-set clocks [concat [lsearch -all -inline $clocks clk] [lsearch -all -inline -not $clocks clk]]
+set clocks [concat [lsearch -all -inline -not $clocks clk] [lsearch -all -inline $clocks clk]]
 
 # Connections
 proc net_of {iterm name} {
@@ -98,36 +100,47 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$to findITerm SI] connect $data
   }
 
-  # last flop to scan_out, which the RTL ties low
+  # last flop to scan_out, which the RTL ties low. The chain reaches the port
+  # through an AND gate with test_mode, so that scan_out stays low in
+  # functional mode as the RTL has it, whatever the last flop holds.
   set last [lindex $order end 0]
   set data [net_of [$last findITerm QN] "scan_${chain}_$length"]
   set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
-  set driver ""
-  foreach iterm [$port_net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-  if {$driver ne "" && [[$driver getInst] findITerm A] ne "NULL"} {
-    # the port's buffer reads the chain instead of the tie cell
-    set input [[$driver getInst] findITerm A]
-    set tie_net [$input getNet]
-    $input disconnect
-    $input connect $data
-  } else {
-    set tie_net $port_net
-    if {$driver ne ""} { $driver disconnect }
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$chain]
-    [$buffer findITerm A] connect $data
-    [$buffer findITerm Y] connect $port_net
-    set box [$last getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-  }
-  # a tie cell that now drives nothing goes
-  if {$tie_net ne "NULL" && $tie_net ne $port_net} {
-    set loads [lsearch -all -inline -not [lmap iterm [$tie_net getITerms] { $iterm isInputSignal }] 0]
-    if {![llength $loads]} {
-      foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
-      odb::dbNet_destroy $tie_net
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    # the tie cell, or a buffer behind it, goes with all that drives only it
+    set driver [$iterm getInst]
+    $iterm disconnect
+    while {$driver ne "NULL"} {
+      set next NULL
+      foreach input [$driver getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        set net [$input getNet]
+        $input disconnect
+        if {![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
+          set next [[lindex [$net getITerms] 0] getInst]
+          [lindex [$net getITerms] 0] disconnect
+          odb::dbNet_destroy $net
+        }
+      }
+      foreach output [$driver getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set net [$output getNet]
+          $output disconnect
+          if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+        }
+      }
+      odb::dbInst_destroy $driver
+      set driver $next
     }
   }
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] scan_out_gate_$chain]
+  [$gate findITerm A] connect $data
+  [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+  [$gate findITerm Y] connect $port_net
+  set box [$last getBBox]
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
 }
 
 puts "Scan chains: $chain_count over $total flops, lengths [lindex [lsort -integer $lengths] 0] to\

@@ -4,7 +4,9 @@
 # chains, so each gets a tree here by place: the loads are split into groups
 # of at most 16 by halving along the longer side, and each group gets a buffer
 # at its centre. The tree is built level by level up to a single buffer, which
-# is then the port's own.
+# is then the port's own. A buffer's output net is its name with _y added:
+# a net and a cell of one name are one name twice in the flat netlist, which
+# netlist and parasitics readers refuse.
 proc centre {iterm} {
   set box [[$iterm getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -63,7 +65,7 @@ proc build_tree {port_name {fanout 16}} {
   }
   if {[llength $inverted_sinks]} {
     set name ${port_name}_inverted
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_y]
     set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx4_ASAP7_75t_R] $name]
     foreach iterm $inverted_sinks {
       if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
@@ -85,7 +87,7 @@ proc build_tree {port_name {fanout 16}} {
     set index 0
     foreach group [split_loads $loads $fanout] {
       set name ${port_name}_tree_${level}_$index
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_y]
       set buffer [odb::dbInst_create $block $master $name]
       set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]))}]
