@@ -50,3 +50,21 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 # bounded to one core period, and hold is not checked.
 set_max_delay -ignore_clock_latency 909 -from [get_ports pl_fail]
 set_false_path -hold -from [get_ports pl_fail]
+
+# CLOCK CROSSINGS
+# Both clocks shift together from one tester clock. A chain passes from one
+# clock to the other only through a lockup latch into a scan input, and that
+# path stays timed. With scan_en high every scan flop stores its scan input,
+# so the value at a D pin is never stored in shift; the flops outside the
+# chains are synchronizer stages, whose inputs cross asynchronously in
+# functional mode and are not observed in shift. The functional crossings
+# between the clocks are therefore not checked for hold where they end on a
+# D pin. They are inter-clock paths, so no path inside one clock is excepted.
+set data_pins [get_pins */D]
+set_false_path -hold -from [get_clocks clk] -through $data_pins -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -through $data_pins -to [get_clocks clk]
+
+# RESETS
+# Both resets stay released while the chains shift: a reset would clear the
+# flops that hold the shifted bits. Their paths are timed in functional mode.
+set_case_analysis 1 [get_ports {rst_n hresetn}]
