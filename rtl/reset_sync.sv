@@ -20,7 +20,22 @@ module reset_sync (
   end
 
   // Scan shift drives the reset straight from the pin, so that the
-  // synchronizer flops need not be on a chain.
-  assign rst_n_out = test_mode ? rst_n_in : held;
+  // synchronizer flops need not be on a chain. The bypass is built from kit
+  // cells: synthesized, it gained a consensus term through which the pin
+  // still reached every register with test_mode held at 0.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (test_mode_n),
+    .B2 (held),
+    .Y  (rst_n_out)
+  );
 
 endmodule

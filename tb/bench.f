@@ -31,7 +31,9 @@ tb/models/fakeram7_256x256.sv
 tb/models/fakeram7_256x32.sv
 tb/models/fakeram7_256x34.sv
 tb/models/fakeram_256x128.sv
+tb/cells/AO22x1_ASAP7_75t_R.sv
 tb/cells/ICGx1_ASAP7_75t_R.sv
+tb/cells/INVx1_ASAP7_75t_R.sv
 tb/tb_pkg.sv
 tb/reference_model.sv
 tb/host_memory.sv
