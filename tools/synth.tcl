@@ -42,6 +42,11 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # enable is constant.
 set_dont_touch [get_cells *.u_icg]
 
+# RESET SYNCHRONIZERS
+# The test bypass of each reset synchronizer is instantiated from kit cells and
+# stays as written, so that test_mode held at 0 cuts the reset pin off.
+set_dont_touch [get_cells {*.u_bypass *.u_test_inverter}]
+
 # Register groups of four bits or more that share an enable get a gate in
 # place of their enable multiplexers. These gates come with the test enable
 # tied low, and the scan swap after the floorplan joins it to test_mode.
