@@ -30,6 +30,8 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
   > $out/$::env(STAGE_NAME)_paths.txt
 report_checks -path_delay max -group_path_count 100000 -slack_max 0 -format end -digits 1 \
   > $out/$::env(STAGE_NAME)_failing.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 \
+  > $out/$::env(STAGE_NAME)_hold_paths.txt
 
 # FAILING ENDPOINTS BY UNIT
 # A unit is the first level of the endpoint's name, with the bank index

@@ -61,12 +61,6 @@ modes = ["func"]
 reason = "each reset asserts at once and is released by its own two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "test_mode takes each reset straight from its pin, past the reset synchronizer, so that shift needs no clock to leave reset"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_handshake.request_q", "u_regs.u_handshake.acknowledge_q", "u_core_reset.held"]
 reason = "request and acknowledge of the control-port handshake, and the core reset seen from hclk, each into a two-flop synchronizer"
@@ -81,6 +75,19 @@ reason = "handshake data, held from the request until the acknowledge and taken 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk to hclk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp0_data[98]", "rsp0_data[99]", "rsp0_data[100]", "rsp0_data[101]", "rsp0_data[102]", "rsp0_data[103]", "rsp0_data[104]", "rsp0_data[105]", "rsp0_data[106]", "rsp0_data[107]", "rsp0_data[108]", "rsp0_data[109]", "rsp0_data[110]", "rsp0_data[111]", "rsp0_data[112]", "rsp0_data[113]", "rsp0_data[114]", "rsp0_data[115]", "rsp0_data[116]", "rsp0_data[117]", "rsp0_data[118]", "rsp0_data[119]", "rsp0_data[120]", "rsp0_data[121]", "rsp0_data[122]", "rsp0_data[123]", "rsp0_data[124]", "rsp0_data[125]", "rsp0_data[126]", "rsp0_data[127]",
+         "rsp1_data[98]", "rsp1_data[99]", "rsp1_data[100]", "rsp1_data[101]", "rsp1_data[102]", "rsp1_data[103]", "rsp1_data[104]", "rsp1_data[105]", "rsp1_data[106]", "rsp1_data[107]", "rsp1_data[108]", "rsp1_data[109]", "rsp1_data[110]", "rsp1_data[111]", "rsp1_data[112]", "rsp1_data[113]", "rsp1_data[114]", "rsp1_data[115]", "rsp1_data[116]", "rsp1_data[117]", "rsp1_data[118]", "rsp1_data[119]", "rsp1_data[120]", "rsp1_data[121]", "rsp1_data[122]", "rsp1_data[123]", "rsp1_data[124]", "rsp1_data[125]", "rsp1_data[126]", "rsp1_data[127]"]
+reason = "bits 127 to 98 of a response word are zero, as the interface specification gives the response word"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]",
+         "west0_data[190]", "west0_data[191]", "west0_data[192]", "west0_data[193]", "west0_data[194]", "west0_data[195]", "west0_data[196]", "west0_data[197]", "west0_data[198]", "west0_data[199]", "west0_data[200]", "west0_data[201]", "west0_data[202]", "west0_data[203]", "west0_data[204]", "west0_data[205]", "west0_data[206]", "west0_data[207]", "west0_data[208]", "west0_data[209]", "west0_data[210]", "west0_data[211]", "west0_data[212]", "west0_data[213]", "west0_data[214]", "west0_data[215]", "west0_data[216]", "west0_data[217]", "west0_data[218]", "west0_data[219]", "west0_data[220]", "west0_data[221]", "west0_data[222]", "west0_data[223]", "west0_data[224]", "west0_data[225]", "west0_data[226]", "west0_data[227]", "west0_data[228]", "west0_data[229]", "west0_data[230]", "west0_data[231]", "west0_data[232]", "west0_data[233]", "west0_data[234]", "west0_data[235]", "west0_data[236]", "west0_data[237]", "west0_data[238]", "west0_data[239]", "west0_data[240]", "west0_data[241]", "west0_data[242]", "west0_data[243]", "west0_data[244]", "west0_data[245]", "west0_data[246]", "west0_data[247]", "west0_data[248]", "west0_data[249]", "west0_data[250]", "west0_data[251]", "west0_data[252]", "west0_data[253]", "west0_data[254]", "west0_data[255]",
+         "west1_data[190]", "west1_data[191]", "west1_data[192]", "west1_data[193]", "west1_data[194]", "west1_data[195]", "west1_data[196]", "west1_data[197]", "west1_data[198]", "west1_data[199]", "west1_data[200]", "west1_data[201]", "west1_data[202]", "west1_data[203]", "west1_data[204]", "west1_data[205]", "west1_data[206]", "west1_data[207]", "west1_data[208]", "west1_data[209]", "west1_data[210]", "west1_data[211]", "west1_data[212]", "west1_data[213]", "west1_data[214]", "west1_data[215]", "west1_data[216]", "west1_data[217]", "west1_data[218]", "west1_data[219]", "west1_data[220]", "west1_data[221]", "west1_data[222]", "west1_data[223]", "west1_data[224]", "west1_data[225]", "west1_data[226]", "west1_data[227]", "west1_data[228]", "west1_data[229]", "west1_data[230]", "west1_data[231]", "west1_data[232]", "west1_data[233]", "west1_data[234]", "west1_data[235]", "west1_data[236]", "west1_data[237]", "west1_data[238]", "west1_data[239]", "west1_data[240]", "west1_data[241]", "west1_data[242]", "west1_data[243]", "west1_data[244]", "west1_data[245]", "west1_data[246]", "west1_data[247]", "west1_data[248]", "west1_data[249]", "west1_data[250]", "west1_data[251]", "west1_data[252]", "west1_data[253]", "west1_data[254]", "west1_data[255]"]
+reason = "request bits 255 to 190 are ignored by the request word's layout, and HTRANS bit 0 only tells SEQ from NONSEQ, which the slave treats alike"
 
 # SCAN
 [[inserted]]

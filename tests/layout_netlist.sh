@@ -8,8 +8,11 @@ netlist=$2
 # because a run that stops early leaves the later DEFs of an older run behind.
 # It also needs its sum, which the flow writes after the DEF is complete.
 def=""
-for stage in place cts route final; do
-  if [ -f "$build/$stage.def" ] && [ -f "$build/$stage.sha256" ] && [ ! "$build/$stage.sha256" -ot "$build/$stage.def" ] \
+# The final DEF is written by the ECO stage, whose sum is eco.sha256.
+for pair in place:place cts:cts route:route final:eco; do
+  stage=${pair%:*}
+  sum=$build/${pair#*:}.sha256
+  if [ -f "$build/$stage.def" ] && [ -f "$sum" ] && [ ! "$sum" -ot "$build/$stage.def" ] \
       && { [ -z "$def" ] || [ "$build/$stage.def" -nt "$def" ]; }; then
     def=$build/$stage.def
   fi
