@@ -139,3 +139,5 @@ do-eco:
 	$(call picture,$(WINDLASS_BUILD)/final.def,$(WINDLASS_BUILD)/final.png)
 
 final: eco
+	python3 $(FLOW_DIR)/gate.py --drc $(WINDLASS_BUILD)/route_drc.rpt --def $(WINDLASS_BUILD)/final.def \
+	  --timing $(WINDLASS_BUILD)/final_timing.txt --pending signoff/pending

@@ -7,8 +7,13 @@ set out $::env(STAGE_OUT)
 # Routed stages are extracted, the global route is estimated by its routes,
 # and the others by placement.
 if {[regexp {^(5_route|6_)} $::env(STAGE)]} {
+  # Extracted once and read into each corner: extracted alone, the slow corner
+  # read hold 45 ps worse and setup 70 ps better than the sign-off timing.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $out/$::env(STAGE_NAME).spef
+  write_spef $spef
+  foreach corner {slow fast} { read_spef -corner $corner $spef }
 } elseif {$::env(STAGE) eq "5_1_grt"} {
   estimate_parasitics -global_routing
 } else {
