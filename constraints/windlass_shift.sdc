@@ -60,7 +60,8 @@ set_false_path -hold -from [get_ports pl_fail]
 # functional mode and are not observed in shift. The functional crossings
 # between the clocks are therefore not checked for hold where they end on a
 # D pin. They are inter-clock paths, so no path inside one clock is excepted.
-set data_pins [get_pins */D]
+# Every crossing ends in the control registers.
+set data_pins [get_pins u_regs.*/D]
 set_false_path -hold -from [get_clocks clk] -through $data_pins -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -through $data_pins -to [get_clocks clk]
 
