@@ -23,19 +23,26 @@ reference:
 
 # CONTINUOUS INTEGRATION
 # Each step writes its verdict line to build/ci/results.txt, and the last line
-# of the run counts them.
+# of the run counts them. The sign-off steps and the layout steps run side by
+# side, since the mutants take as long as the whole flow.
+CI_FRONT = reference ci-signoff xcheck idle-enables
+CI_BACK = ci-flow ci-targets ci-early ci-equiv xcheck-netlist scan-shift
+
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/results.txt
-	-$(MAKE) --no-print-directory ci-step STEP=reference
-	-$(MAKE) --no-print-directory ci-step STEP=ci-signoff
-	-$(MAKE) --no-print-directory ci-step STEP=xcheck
-	-$(MAKE) --no-print-directory ci-step STEP=idle-enables
+	-$(MAKE) --no-print-directory -j2 ci-front ci-back
 	@cat $(CI_OUT)/results.txt
 	@passed=$$(grep -c ' PASS$$' $(CI_OUT)/results.txt); \
 	failed=$$(grep -c ' FAIL$$' $(CI_OUT)/results.txt); \
 	echo "$$passed passed, $$failed failed"; \
-	[ "$$failed" -eq 0 ]
+	[ "$$failed" -eq 0 ] && [ "$$passed" -eq $(words $(CI_FRONT) $(CI_BACK)) ]
+
+ci-front:
+	-@for step in $(CI_FRONT); do $(MAKE) --no-print-directory ci-step STEP=$$step; done
+
+ci-back:
+	-@for step in $(CI_BACK); do $(MAKE) --no-print-directory ci-step STEP=$$step; done
 
 ci-step:
 	@if $(MAKE) --no-print-directory $(STEP) > $(CI_OUT)/$(STEP).log 2>&1; then \
@@ -47,13 +54,11 @@ ci-step:
 
 ci-signoff:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_OUT)/signoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/signoff
 
-# The layout steps below are not yet part of make ci: the flow has not yet
-# been run from a clean checkout, and mutants still fail to build.
-ci-layout: ci-flow ci-early ci-targets ci-equiv
-
-ci-flow: place
+# The flow runs at full size to GDS and stops on router markers, unrouted nets
+# or slack that signoff/pending does not list (flow/gate.py).
+ci-flow: final
 
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(WINDLASS_BUILD)/place.def --out $(CI_OUT)/early
@@ -63,7 +68,7 @@ ci-targets: place
 	  --placed $(WINDLASS_BUILD)/place.def --config flow/config.mk \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS)
 
-ci-equiv: place
+ci-equiv: final
 	$(MAKE) --no-print-directory equiv
 
 # OWN CHECKS
@@ -109,8 +114,15 @@ scan-shift: layout-netlist cell-models
 	tests/scan_shift.sh $(CHECKS_BUILD)/scan_shift $(LAYOUT_NETLIST) $(CELL_MODELS)
 
 # SIGN-OFF
+# The whole sign-off run, then every own check, from a clean checkout. All of
+# them run, and the target fails if any of them fails.
+OWN_CHECKS = equiv xcheck xcheck-netlist idle-enables scan-shift power ir
+
 signoff: final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf build/windlass build/ci build/tb build/model
