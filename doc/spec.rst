@@ -738,15 +738,17 @@ to 16 gate levels at that corner, and a 64-bit adder takes about half of it.
   back use about 400 of the 909 ps and pay for the earlier capture. The macro
   clock-to-output of 218 ps is the model's typical figure, used at every
   corner (estimate).
-- The paths from ``rst_n`` and ``hresetn`` through the reset synchronizers'
-  asynchronous clear to the forced readies, valids and ``ahb_readyout`` are
-  held to a maximum delay of 400 ps. They are not timed against a clock,
-  because the reset asserts at any time. The paths into the synchronizers
-  themselves are not timed, because the synchronizers handle the release.
+- The paths from ``rst_n`` and ``hresetn`` are held to a maximum delay of
+  one period of their own clock (909 ps and 2.5 ns). They are not checked for
+  hold or removal, because each reset asserts at any time and its reset
+  synchronizer takes the release.
 - Paths between ``clk`` and ``hclk`` end at a ``sync_bit`` or carry data held
-  by a handshake. They are held to a maximum delay of one period of the
-  receiving clock, so the held data settles before the synchronized request
-  is seen. ``pl_fail`` is not timed into its ``sync_bit``.
+  by a handshake. They are held to a maximum delay of one core period (909
+  ps) in both directions, so the held data settles before the synchronized
+  request is seen, and are not checked for hold. ``pl_fail`` is held to 909
+  ps into its ``sync_bit`` and not checked for hold.
+- The block is one flat level, so every path is timed flat in the whole
+  layout, and no timing across a hierarchy of hardened blocks arises.
 
 Host memory contract
 --------------------
