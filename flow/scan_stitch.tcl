@@ -77,9 +77,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     foreach flop $snake { if {[lindex $flop 1] eq $clock} { lappend order $flop } }
   }
 
-  # scan_in to the first flop
+  # scan_in to the first flop, through a port buffer
   set scan_in [[$block findBTerm scan_in\[$chain\]] getNet]
-  [[lindex $order 0 0] findITerm SI] connect $scan_in
+  set first [lindex $order 0 0]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_in_buffer_$chain]
+  set data [odb::dbNet_create $block scan_in_buffer_${chain}_y]
+  [$buffer findITerm A] connect $scan_in
+  [$buffer findITerm Y] connect $data
+  [$first findITerm SI] connect $data
+  set box [$first getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
 
   for {set i 1} {$i < $length} {incr i} {
     lassign [lindex $order [expr {$i - 1}]] from from_clock from_x from_y
@@ -101,8 +109,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # last flop to scan_out, which the RTL ties low. The chain reaches the port
-  # through an AND gate with test_mode, so that scan_out stays low in
-  # functional mode as the RTL has it, whatever the last flop holds.
+  # through an AND gate with test_mode and a port buffer, so that scan_out
+  # stays low in functional mode as the RTL has it, whatever the last flop
+  # holds.
   set last [lindex $order end 0]
   set data [net_of [$last findITerm QN] "scan_${chain}_$length"]
   set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
@@ -135,12 +144,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] scan_out_gate_$chain]
+  set gated [odb::dbNet_create $block scan_out_gate_${chain}_y]
   [$gate findITerm A] connect $data
   [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
-  [$gate findITerm Y] connect $port_net
+  [$gate findITerm Y] connect $gated
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $port_net
   set box [$last getBBox]
-  $gate setLocation [$box xMin] [$box yMin]
-  $gate setPlacementStatus PLACED
+  foreach cell [list $gate $buffer] {
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+  }
 }
 
 puts "Scan chains: $chain_count over $total flops, lengths [lindex [lsort -integer $lengths] 0] to\

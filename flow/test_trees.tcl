@@ -2,8 +2,8 @@
 # scan_en reaches every scan flop and test_mode every clock gate. Both are held
 # constant in the functional constraints, where repair leaves them as long
 # chains, so each gets a tree here by place: the loads are split into groups
-# of at most 16 by halving along the longer side, and each group gets a buffer
-# at its centre. The tree is built level by level up to a single buffer, which
+# by halving along the longer side, and each group gets a buffer at its
+# centre. The tree is built level by level up to a single buffer, which
 # is then the port's own. A buffer's output net is its name with _y added:
 # a net and a cell of one name are one name twice in the flat netlist, which
 # netlist and parasitics readers refuse.
@@ -25,9 +25,13 @@ proc split_loads {loads fanout} {
          [split_loads [lrange $sorted $half end] $fanout]
 }
 
-proc build_tree {port_name {fanout 16}} {
+# Leaf buffers drive 16 nearby loads. Above them the buffers are far apart, so
+# they drive 8 each with a stronger cell: with the leaf settings all the way
+# up, the upper levels reached 428 ps of slew against the kit's 320.
+proc build_tree {port_name} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
   set root [[$block findBTerm $port_name] getNet]
 
   # Timing-driven placement may have buffered the net already. Those buffers
@@ -85,6 +89,8 @@ proc build_tree {port_name {fanout 16}} {
   while {[llength $loads] > 1} {
     set next {}
     set index 0
+    set master [expr {$level == 0 ? $leaf_master : $trunk_master}]
+    set fanout [expr {$level == 0 ? 16 : 8}]
     foreach group [split_loads $loads $fanout] {
       set name ${port_name}_tree_${level}_$index
       set net [odb::dbNet_create $block ${name}_y]
