@@ -81,7 +81,40 @@ something.
      - 12 router markers
      - as r03
 
+   * - r07
+     - as r03
+     - GDS
+     - as r03
+     - +22.4
+     - 0
+     - see r09
+     - 0
+     - 0 router markers
+     - as r03
+   * - r08
+     - as r03
+     - GDS, sign-off in part
+     - as r03
+     - as r09
+     - 0
+     - as r09
+     - 0
+     - 0 router markers
+     - as r03
+   * - r09
+     - commit 3b950b3
+     - GDS, whole sign-off
+     - 93,167 synthesized, 129,046 final
+     - +18.9 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0 router markers
+     - 14,492 synthesized
+
 r01 showed that eight banks are twice the planned size and past what sign-off
 fits on one level, so the bank count went to four (r02). r03 and r04 tried
 two arrangements of the four-bank macro rows. r05 and r06 are the first detailed routes: touching macros left spacing
-faults and shorts, and r06's gaps between macro columns halved them.
+faults and shorts, and r06's gaps between macro columns halved them. r07 was the first
+route with no marker. r08 made the final netlist readable and fixed shift
+timing, r09 the reset crossings and the flow's own timing report.
