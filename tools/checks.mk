@@ -47,3 +47,32 @@ four_state = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(SIM_SEED) $(3)
 
 # Netlists run from X with the kit's cell models, without their timing.
 FOUR_STATE_NETLIST = -nospecify
+
+# POWER AND IR DROP
+# The final netlist runs the testbench in the simulator for activity, and the
+# place-and-route tool reports power on the final layout at TT and solves the
+# power grid for IR drop.
+POWER_DIR ?= $(CHECKS_BUILD)/power
+IR_DIR ?= $(CHECKS_BUILD)/ir
+POWER_NETLIST ?= $(WINDLASS_BUILD)/final.v
+POWER_DEF ?= $(WINDLASS_BUILD)/final.def
+POWER_SPEF ?= $(ECO_RESULTS)/6_final.spef
+POWER_SPEF_DEF ?= $(ECO_RESULTS)/6_final.def
+POWER_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS)
+POWER_LIBS = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_TT_nldm_211120.lib.gz INVBUF_$(vt)VT_TT_nldm_220122.lib.gz \
+  OA_$(vt)VT_TT_nldm_211120.lib.gz SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz SEQ_$(vt)VT_TT_nldm_220123.lib,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(foreach macro,fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram7_256x34,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+IR_DUTY ?= $(CHECKS_BUILD)/idle_enables/logs/workload.log
+POWER_SCOPE ?= power_harness/tb/dut
+IR_BUMP_PITCH ?= 50
+
+.PHONY: power ir
+power:
+	@VERILATE="$(VERILATE)" OPENROAD_EXE=$(PNR_EXE) LEF_FILES="$(POWER_LEFS)" LIB_FILES="$(POWER_LIBS)" \
+	  PARASITICS_DEF=$(POWER_SPEF_DEF) POWER_SCOPE=$(POWER_SCOPE) \
+	  tests/power.sh $(POWER_DIR) $(POWER_NETLIST) $(POWER_DEF) $(POWER_SPEF)
+
+ir:
+	@OPENROAD_EXE=$(PNR_EXE) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(POWER_LEFS)" LIB_FILES="$(POWER_LIBS)" \
+	  SRAM_LEFS="$(SRAM_LEFS)" IR_BUMP_PITCH=$(IR_BUMP_PITCH) tests/ir.sh $(IR_DIR) $(POWER_DEF) $(POWER_DIR)/workload.instances.csv $(IR_DUTY)
