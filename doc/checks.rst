@@ -195,3 +195,224 @@ Notes
 - ``make equiv`` proves the layout against the RTL in ``rtl/``. While the
   layout is older than the RTL it fails, as it did here, and
   ``EQUIV_RTL`` names the files that the layout was built from.
+
+Power
+-----
+
+``make power`` measures the standard-cell power of the final layout at TT,
+25 C, with activity from the gate-level netlist in the testbench's
+``workload``, ``quarter`` and ``idle`` runs. Idle power must be at most 15% and
+quarter-load power at most 40% of full-load power, which is that of the
+``workload`` run.
+
+The final netlist (``build/windlass/final.v``) runs the unchanged testbench in
+the simulator under a harness of ours, ``tests/power_harness.sv``, with the
+kit's cell models and the project's macro models. The simulation is two-state
+with random start values (seed 1) and has no cell delays. The three runs go
+side by side, and each must end with the testbench's own pass. Each dumps the
+netlist to a VCD file from the start of its window, and the file is cut after
+the window's last edge, because the simulator dumps on to the end of the run.
+Every window is 2000 ``clk`` cycles:
+
+- ``workload``: the testbench's own measured window, after 500 cycles of
+  warm-up at full load (cycles 806 to 2806).
+- ``quarter``: from 300 cycles after the quarter-load traffic starts (cycles
+  606 to 2606). The traffic stops 100 cycles after the window ends.
+- ``idle``: from the 250th of the testbench's 2500 idle cycles (cycles 1149 to
+  3149), so that the last transfer has long drained.
+
+The place-and-route tool then reads the final DEF, the TT NLDM libraries of
+all three thresholds (AO, INVBUF, OA, SIMPLE and SEQ at 0.7 V and 25 C) with the
+macros' own Liberty views, the parasitics that the flow extracted from the same
+layout (``6_final.spef`` of the ECO stage), and the functional constraints with
+propagated clocks. It then reads the dump and reports power by group
+(``tests/power.tcl``). The check fails unless the DEF is the one that
+the parasitics were extracted from, and unless every one of the 506,780 cell
+pins takes its activity from the dump.
+
+The standard cells are the sequential, combinational and clock groups. The
+macros' power from their Liberty views is listed beside them and is not part
+of the ratios.
+
+.. list-table:: Power at TT, 25 C (mW), final layout of run r10, RTL of ``3b950b3``
+   :header-rows: 1
+   :widths: 14 13 13 12 14 12 11 11
+
+   * - Run
+     - Internal
+     - Switching
+     - Leakage
+     - Standard cells
+     - Macros
+     - Share
+     - Limit
+   * - ``workload``
+     - 23.05
+     - 21.31
+     - 0.088
+     - 44.45
+     - 33.18
+     - 100%
+     -
+   * - ``quarter``
+     - 16.96
+     - 14.65
+     - 0.091
+     - 31.70
+     - 18.77
+     - 71.3%
+     - 40%
+   * - ``idle``
+     - 7.27
+     - 3.23
+     - 0.120
+     - 10.61
+     - 2.06
+     - 23.9%
+     - 15%
+
+Both targets are missed, so the check fails. Quarter load is half of full load
+at four banks, and the clock tree and the registers whose clocks are not gated
+cost the same at any load. In the idle window the clock group took 5.48 mW,
+the sequential group 4.77 mW and the combinational group 0.37 mW. A breakdown
+of the same window by instance showed 3666 of the 23,602 scan flops still
+clocked, 591 in each bank, 713 in the log unit and all 354 of the control
+registers.
+
+IR drop
+-------
+
+``make ir`` solves the static IR drop of VDD and VSS on the final layout with
+PDNSim in the place-and-route tool (``tests/ir_drop.tcl``), at 1.25 times
+full-load power. Each rail may drop at most 3% of 0.7 V, that is 21 mV.
+
+- Every standard cell draws its own power in the ``workload`` window, which
+  ``make power`` writes for each instance, times 1.25. The check refuses these
+  powers when they belong to another layout or when a pin lacked activity.
+- Every macro draws its power at full activity times its enable duty in the
+  workload window, times 1.25. Full activity is 3 mW for a data macro
+  (256x256), 2 mW for a log macro (256x128) and 1 mW for a check or tag macro
+  (256x32, 256x34). The duty is read from the output of ``make idle-enables``,
+  which must be newer than every RTL file.
+- The grid is fed from bumps on a 50 um grid over the die, VDD at multiples
+  of 50 um from the die origin (30 bumps) and VSS offset by 25 um in both
+  directions (24 bumps). Each bump is a 10 um square source at the top layer,
+  so it takes the group of three M9 straps under its pad.
+- The platform gives M8 and M9 no resistance, which stops the solver. They
+  get 8.4e-3 and 8.9e-3 with ``set_layer_rc``, beside the platform's 1.25e-2
+  for M7. The other layers and vias keep the platform's values.
+
+The solver must report the total power that was given (76.41 mW) to within
+0.1%, so that no cell falls back to a default activity, and the worst drop in
+its voltage file must match its own report. ``tests/ir_drop.py`` then draws a
+map of each rail (``build/checks/ir/vdd.png`` and ``vss.png``) with KLayout's
+Python module, since the place-and-route tool draws no pictures. Each 1 um bin
+takes the colour of the worst pin in it, in ten steps of 0.3% up to the limit
+and one above. Macros are filled with the drop at their supply pin, bumps are
+drawn as squares, and the worst pin is boxed.
+
+.. list-table:: Macro power for IR (full activity times duty times 1.25)
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Macro
+     - Bank 0
+     - Bank 1
+     - Bank 2
+     - Bank 3
+   * - data, 256x256
+     - 65.1%, 2.44 mW
+     - 62.3%, 2.34 mW
+     - 58.5%, 2.19 mW
+     - 63.1%, 2.36 mW
+   * - check bits, 256x32
+     - 65.1%, 0.81 mW
+     - 62.3%, 0.78 mW
+     - 58.5%, 0.73 mW
+     - 63.1%, 0.79 mW
+   * - tag, 256x34
+     - 75.6%, 0.94 mW
+     - 72.3%, 0.90 mW
+     - 68.5%, 0.86 mW
+     - 72.9%, 0.91 mW
+   * - log, 256x128 (each of 4)
+     - 47.9%, 1.20 mW
+     -
+     -
+     -
+
+The standard cells drew 55.56 mW and the macros 20.85 mW.
+
+.. list-table:: Static IR drop at 1.25 times full load, run r10
+   :header-rows: 1
+   :widths: 10 14 12 22 42
+
+   * - Rail
+     - Worst drop
+     - Share
+     - Place (um)
+     - Instance
+   * - VDD
+     - 13.26 mV
+     - 1.89%
+     - (226.80, 85.05)
+     - ``clkbuf_leaf_5__025416_``
+   * - VSS
+     - 14.48 mV
+     - 2.07%
+     - (210.38, 49.68)
+     - ``clkbuf_leaf_3__025416_``
+
+Both rails are within the limit. The worst pin of each rail is a clock
+buffer, and the average drop was about 6.0 mV on each rail.
+
+Power and IR results
+--------------------
+
+Both checks ran on the final layout of run r10 (RTL of ``3b950b3``) at HEAD
+``62869b1``, with the testbench's edits then not yet committed. On the final
+layout of run r09 the same checks gave idle 22.8% and quarter load 71.1% of
+44.40 mW, and 2.00% on VDD and 2.04% on VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 30 40
+
+   * - Check
+     - Time
+     - Last result
+     - Seen to fail
+   * - ``power``
+     - 3 min 50 s
+     - fail, idle 23.9% and quarter load 71.3% of 44.45 mW
+     - ``power_bad.sh``, the dump matched under the testbench instead of the
+       engine: 505,222 pins without activity from the dump
+   * - ``ir``
+     - 13 s
+     - pass, VDD 1.89% and VSS 2.07%
+     - ``ir_bad.sh``, bumps on a 150 um grid, four of each net: VDD 9.58%
+       and VSS 6.81%
+
+The power check took 17 s to build the netlist, 100 s for the three
+simulations and 109 s for the three power reports, which run side by side.
+Other runs of it took from 3 min 16 s, as the machine's load varied. The dumps
+take about 2 GB together and are deleted after the reports.
+
+Power and IR notes
+------------------
+
+- Clock gating is simulated through the kit's models of the clock-gate cells
+  in the netlist, so the gated clocks carry their real edges. The simulation
+  has no delays, so glitch power is not counted.
+- The macros' Liberty power charges clock energy on each gated clock edge. It
+  is reported, and is not part of the ratios. The IR estimate uses the
+  figures above instead. With the Liberty power of each macro times 1.25 in
+  their place, the drop was 3.14% on VDD and 3.27% on VSS, both at the tag
+  macro of bank 0, which is narrow and draws 2.97 mW on that basis against
+  0.94 mW above.
+- The factor of 1.25 applies to the macros too, as the limit holds at 1.25
+  times the power of the whole block.
+- Each macro's current enters the grid at its own supply pins as one lump.
+  Its spread inside the macro is not modelled.
+- The enable duty comes from the RTL, in the idle-enables check's workload
+  run, and was not measured on the netlist.

@@ -137,6 +137,7 @@ do-eco:
 	$(STOCK_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(FLOW_DIR)/stage_report.tcl) \
 	  RUN_LOG_NAME_STEM=report_final STAGE=6_final STAGE_NAME=final STAGE_OUT=$(WINDLASS_BUILD)
 	$(call picture,$(WINDLASS_BUILD)/final.def,$(WINDLASS_BUILD)/final.png)
+	NO_WIRES=1 $(call picture,$(WINDLASS_BUILD)/final.def,$(WINDLASS_BUILD)/final_cells.png)
 
 final: eco
 	python3 $(FLOW_DIR)/gate.py --drc $(WINDLASS_BUILD)/route_drc.rpt --def $(WINDLASS_BUILD)/final.def \

@@ -7,6 +7,14 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 
+# A routed layout is drawn without its wires if NO_WIRES is set, so that
+# cells and macros stay visible.
+if {[info exists ::env(NO_WIRES)] && $::env(NO_WIRES) ne ""} {
+  foreach kind {Signal Clock Reset Tie\ off Analog Scan} {
+    gui::set_display_controls "Nets/$kind" visible false
+  }
+}
+
 # Congestion markers of the global router are drawn over the layout.
 if {[info exists ::env(MARKERS)] && $::env(MARKERS) ne ""} {
   set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Congestion $::env(MARKERS)]
