@@ -1,10 +1,12 @@
 Own checks
 ==========
 
-Windlass is signed off by the sign-off command. Four properties that the
-command does not measure are held by checks of our own: the flow's last
-netlist against the RTL, known control outputs after reset, no macro enable
-in an idle cycle, and scan shift through all 32 chains. Each check is a make
+Windlass is signed off by the sign-off command. The targets that the command
+does not measure in the form the statement of work gives them are held by
+checks of our own: the flow's last netlist against the RTL, known control
+outputs after reset, no macro enable in an idle cycle, scan shift through all
+32 chains, standard-cell power at idle and quarter load against full load,
+and static IR drop at 1.25 times full load. Each check is a make
 target, prints one verdict line and fails when it cannot run, whether a tool,
 file or report line is missing, a run crashes or times out, or a proof ends
 without an answer. Everything they write goes to ``build/checks/``. The
@@ -130,10 +132,9 @@ one flop at most, which also means that every scan flop lies on one chain.
 Results
 -------
 
-The layout checks ran on the last stage of the four-bank layout, the clock
-tree, built from the RTL of ``2e5578e`` with scan stitched and clock gates
-inferred. The RTL checks ran on HEAD ``bb14890``. Run times include building
-the models.
+The layout checks ran on the final layout of run r10, built from the RTL of
+``3b950b3`` with scan stitched and clock gates inferred. The RTL checks ran on
+the same RTL. Run times include building the models.
 
 .. list-table::
    :header-rows: 1
@@ -144,9 +145,8 @@ the models.
      - Last result
      - Seen to fail
    * - ``equiv``
-     - 75 s
-     - pass against the RTL of ``2e5578e``, fail against the RTL in
-       ``rtl/`` after 13 min, which is newer than the layout
+     - 63 s
+     - pass, the final netlist against the RTL
      - ``equiv_bad.sh``, the buffer of ``west0_ready`` made an inverter: not
        equivalent after 4 min 47 s
    * - ``xcheck``
@@ -155,25 +155,28 @@ the models.
      - ``xcheck_bad.sh``, interrupt status and enable without reset:
        ``ahb_irq`` unknown in all 1190 ``hclk`` cycles
    * - ``xcheck-netlist``
-     - 5 s
-     - fail, 14 bits of ``scan_out`` unknown after reset
-     - the same bench as ``xcheck``
+     - 3 s
+     - pass, with ``scan_out`` held low by ``test_mode``
+     - the same bench as ``xcheck``. On the r07 netlist it failed: 14 bits of
+       ``scan_out`` unknown after reset, where chains ended on flops without
+       reset
    * - ``idle-enables``
      - 1.2 s
      - pass, 2434 idle cycles
      - ``idle_enables_bad.sh``, the tag macros also read in every cycle
        without a write: all four enabled in all 2434 idle cycles
    * - ``scan-shift``
-     - 19 s
-     - pass, 25,674 flops in chains of 802 and 803
-     - ``scan_shift_bad.sh``, the middle scan flop of the netlist (a miss
-       buffer bit of bank 2) with its scan input tied low: chain 21 broken
+     - 20 s
+     - pass, 23,602 flops in chains of 737 and 738
+     - ``scan_shift_bad.sh``, the middle scan flop of the netlist with its
+       scan input tied low: one chain broken
 
-``xcheck-netlist`` fails because 14 of the 32 chains end on a flop without
-reset, so their ``scan_out`` bits stay unknown in functional mode, where the
-RTL ties them low. All other outputs were known in every cycle. The fix
-belongs to scan stitching, which can end each chain on a flop with reset or
-gate ``scan_out`` with ``test_mode``.
+The flow's own gate (``flow/gate.py``) ends ``make final``. It fails on a
+router marker, on a signal net without wires in the final DEF, and on
+negative setup or hold in the flow's final timing summary unless
+``signoff/pending`` lists the slack. ``tests/cases/flow_gate_bad.sh`` gives it
+a net stripped of its wires, one router marker and a negative setup figure in
+turn, and each stops it.
 
 Notes
 -----
@@ -182,16 +185,14 @@ Notes
   an eight-bank netlist in development, one AND gate made an OR gate ran into
   the 1800 s budget and failed with no answer. The port buffer gives a quick
   difference, so the case uses that.
-- Both simulations of the netlist warn that ``scan_en_tree_0_0`` and
-  ``test_mode_tree_0_0`` each name an instance and a net. Plain Verilator
-  refuses such a netlist, and the simulator's Verilator front takes it.
+- Up to r07 each test-tree buffer named an instance and a net alike, which
+  Yosys and the sign-off's parasitics reader refused. Since r08 the nets carry
+  a ``_y`` suffix.
 - Idle cycles are judged at the ports, with the margins above. An enable more
   than 32 cycles after the last port activity or more than 64 before the next
   one fails the check. A close from the epoch timer whose first write comes
   later than that would also fail it, and the margin would then need a
   reason of its own.
-- The placed netlist of the same layout also passed ``equiv`` (59 s). The
-  routed and final netlists take the same targets once the flow reaches them.
 - ``make equiv`` proves the layout against the RTL in ``rtl/``. While the
   layout is older than the RTL it fails, as it did here, and
   ``EQUIV_RTL`` names the files that the layout was built from.

@@ -3,7 +3,7 @@ r09 Reset bypass from kit cells
 
 The reset synchronizers' test bypass is an instantiated AO22 and inverter,
 kept by synthesis. The port bits that the interface fixes are listed in the
-sign-off configuration. Synthesis gives 93,167 cells (4.8% SLVT); the final
+sign-off configuration. Synthesis gives 96,302 cells (5.1% SLVT, 14,631 um2); the final
 layout holds 129,046 cells besides fill and taps, 13,426 of them hold buffers.
 
 Timing from the whole sign-off run, with extracted parasitics:

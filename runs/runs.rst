@@ -104,13 +104,13 @@ something.
    * - r09
      - commit 3b950b3
      - GDS, whole sign-off
-     - 93,167 synthesized, 129,046 final
+     - 96,302 synthesized, 129,046 final
      - +18.9 (sign-off)
      - 0
      - +9.8 (sign-off)
      - 0
      - 0 router markers
-     - 14,492 synthesized
+     - 14,631 synthesized
 
 r01 showed that eight banks are twice the planned size and past what sign-off
 fits on one level, so the bank count went to four (r02). r03 and r04 tried

@@ -17,38 +17,44 @@ sign-off configuration.
 
 ## Status
 
-Not signed off. The design is laid out through detailed routing (run r06 in
-`runs/runs.rst`, four banks, from commit 2e5578e), but the router left 12
-markers where check and tag macros touch, so extraction refuses it and no
-GDS, power, IR or DRC figure exists yet. Every open item stands in
-`signoff/pending` with its figure. The picture above is run r06 after global
-routing (macros green, cells grey). What is closed: the testbench's twelve runs pass on the RTL, sign-off's
-lock, design, bench and coverage checks pass, and the project's own
-equivalence, four-state reset, idle-enable and scan-shift checks pass on the
-r03 netlists (doc/checks.rst).
+Not signed off. The RTL is frozen at commit 3b950b3: later RTL changes need a
+reason from a report, a review or a failing test. The level is laid out to
+GDS with no router marker, and the last whole run of the sign-off command is
+on run r10 (`runs/runs.rst`), from the flow at commit 94150f8. Its verdict and
+every check that it failed are in the table below and in `signoff/pending`,
+which lists each open item with its figure. The picture above is the final
+layout of r10 without its wires: macros in green, cells in grey, the west
+strip with the log macros on the left and the east strip on the right. It is
+drawn by `flow/picture.tcl` from the final DEF.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps | WNS +7.7 ps at global route | r06 |
-| hold | no violation | +22.9 ps SS, +10.1 ps FF at global route | r06 |
-| global-route overflow | none | 3 gcell edges, free tracks left | r06 |
-| router markers | none | 12, all where check and tag macros touch | r06 |
-| sustained atomics per 1000 cycles | at least 1950 | 970 (four banks), open | sign-off bench, `+test=workload` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF_VERDICT | whole run, r10 |
+| core clock, setup at SS | 909 ps | WNS +11.3 ps func, +617 ps shift, TNS 0 | sign-off slack, r10 |
+| hold, all corners and modes | no violation | +6.6 ps at FF, +13.7 ps at SS, both modes | sign-off slack, r10 |
+| router markers, DRC, LVS | none beyond a stock block | 0 markers; DRC_RESULT; LVS pass | r10 |
+| sustained atomics per 1000 cycles | at least 1950 | 959 (four banks), open | sign-off bench, `+test=workload` |
 | hit latency, west to east | at most 10 cycles | asserted in every run | `+test=hazards` |
-| placed cells | about 85,000 | 108,782 (95,301 synthesized) | r03 |
-| starting utilization | 62% | 62.4%, 296.2 x 199.8 um core | r03 |
-| SLVT share | at most 28% | 9.3% of cells | r03 |
-| port registers from mean clock arrival | within 30 ps | all within 30 ps | r03 |
-| 32 balanced scan chains | within one flop | 802 to 803 flops | r03, `make scan-shift` |
-| macro enables in idle cycles | none | none in 2434 idle cycles | `make idle-enables` |
-| static IR drop per rail | at most 2.4% at workload power | not run | |
-| idle standard-cell power | at most 15% of full load | not run | |
-| quarter-load standard-cell power | at most 40% of full load | not run; unreachable at four banks (review T2) | |
+| cells | about 85,000 placed | 96,302 synthesized, 128,272 final (12,801 hold buffers) | r10 |
+| starting utilization | 62% | 62.4% of a 294.2 x 197.6 um core, die 298.5 x 202.0 um | r10 |
+| SLVT share | at most 28% | 5.1% synthesized, 4.5% final | r10 |
+| port registers from mean clock arrival | within 30 ps | within 25.1 ps at SS | r10 stage report |
+| 32 balanced scan chains | within one flop | 737 to 738 flops, shift passes | `make scan-shift`, r10 |
+| no unknown control output after reset | none | none, RTL and final netlist | `make xcheck`, `make xcheck-netlist` |
+| final netlist equal to RTL | proof | proved | `make equiv` and sign-off, r10 |
+| macro enables in idle cycles | none | none | `make idle-enables` |
+| static IR drop at 1.25 times full load | at most 3% per rail | 1.89% VDD, 2.07% VSS | `make ir`, r10 |
+| idle standard-cell power | at most 15% of full load | 23.9% of 44.45 mW, open | `make power`, r10 |
+| quarter-load standard-cell power | at most 40% of full load | 71.3%, open (review T2) | `make power`, r10 |
+| line and branch coverage | at least 90% | COVERAGE | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 | MUTANTS | sign-off mutants |
 
 The bank count is four, not the planned eight: eight banks synthesized to
 210,164 cells, past what sign-off fits on one level (doc/spec.rst). With four
 banks the throughput and quarter-load power targets cannot be met; the path
-to them is eight banks with the bank hardened as a partition.
+to them is eight banks with the bank hardened as a partition. Idle power is
+over its target because the clock tree and 3,666 flops whose clocks are not
+gated keep switching; gating them is an RTL change after the freeze.
 
 ## Layout of the repository
 
@@ -63,7 +69,7 @@ to them is eight banks with the bank hardened as a partition.
 | `tools/` | the commands of the synthesis, layout, simulation and equivalence tools, and their versions |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table and records |
-| `tests/` | the project's own test inputs |
+| `tests/` | the project's own checks, their benches and their bad-input cases |
 
 ## Building
 
@@ -76,14 +82,18 @@ installed. `build/` is scratch.
 | `make model` | runs the protocol models (outside CI) |
 | `make place` | synthesis, floorplan and placement |
 | `make cts` | the clock tree |
-| `make equiv`, `make xcheck`, `make idle-enables`, `make scan-shift` | the project's own checks |
+| `make equiv`, `make xcheck`, `make xcheck-netlist`, `make idle-enables`, `make scan-shift`, `make power`, `make ir` | the project's own checks |
 | `make final` | the whole layout flow to GDS |
-| `make signoff` | rebuilds the level and runs the sign-off command |
+| `make signoff` | rebuilds the level, runs the whole sign-off and every own check |
 
-The test command, which CI runs, is `make ci`. It runs the reference model's
-cases, sign-off's lock, design and bench checks, and the four-state reset and
-idle-enable checks. The layout steps (`make ci-layout`) are not yet in it,
-because the flow has not been run from a clean checkout.
+The test command, which CI runs, is `make ci`. It runs the reference
+model's cases, sign-off's lock, design, bench, coverage and mutants checks,
+the four-state reset and idle-enable checks, and beside them the whole layout
+flow to GDS (which stops on router markers, unrouted nets and unlisted
+negative slack), the early sign-off on the placed layout, the floorplan and
+scan targets, equivalence of the final netlist, the four-state netlist check
+and the scan shift. `make signoff` runs the whole sign-off and every own
+check (doc/checks.rst).
 
-The tools are listed in `tools/README.rst`; the `signoff` command is the
-project's sign-off.
+The tools are listed in `tools/README.rst`, with the tool that runs each
+step. The `signoff` command is the project's sign-off and must be installed.
