@@ -364,6 +364,15 @@ Memories
 - The kit's macro models OR each write into the old word. All simulations of
   the project use the project's own models of the same ports, which store the
   word as written.
+- The project's macro models can hold a stuck-at fault, which is off unless a
+  plusarg names it. ``+stuck_<macro>=ADDRESS:MASK[:VALUE]`` (for example
+  ``+stuck_fakeram7_256x32=200:2000``) holds the bits set in the hexadecimal
+  MASK at VALUE, 0 if not given, in every read of word ADDRESS of every
+  instance of that macro, and leaves the stored word as written. The
+  testbench's ``ecc`` run uses stuck data bits for single and double errors in
+  words 2 and 3 and stuck check and tag bits for the BIST, and its
+  ``powerloss`` run a stuck log bit for correction at replay. The testbench
+  reads the same plusargs to know which BIST and ECC results to expect.
 
 Clocks
 ------

@@ -312,6 +312,13 @@ module reference_model
     end
   endfunction
 
+  // A word that is known to hold a double error answers DATA_ERROR until the
+  // next power loss, and its value in memory is no longer known.
+  function automatic void expect_data_error(word_addr_t word);
+    poisoned[word] = POISON_SURE;
+    unknown[word] = 1;
+  endfunction
+
   function automatic void mark_unknown(word_addr_t word);
     unknown[word] = 1;
   endfunction

@@ -209,6 +209,7 @@ module windlass_tb;
   int           latency_checks;
   int           register_checks;
   int           idle_cycles_checked;
+  int           error_counts_expected[4];   // ECC_ERRORS bytes at the end, -1 where unknown
 
   initial begin
     clk = 1'b0;
@@ -260,6 +261,7 @@ module windlass_tb;
     latency_checks = 0;
     register_checks = 0;
     idle_cycles_checked = 0;
+    error_counts_expected = '{0, 0, 0, 0};
   end
 
   // CLOCK GENERATION
@@ -602,12 +604,21 @@ module windlass_tb;
     ahb.read_register(address, value);
   endtask
 
+  // The snapshot fields read as zero until the first snapshot after a reset
+  // has arrived, and while the core is in reset.
+  function automatic void check_status_word(logic [31:0] status);
+    if ((!status[STATUS_VALID] || status[STATUS_CORE_IN_RESET]) && status[23:0] != '0) begin
+      fail($sformatf("STATUS reads %h, bits 23:0 must be zero without a valid snapshot or in core reset", status));
+    end
+  endfunction
+
   task automatic wait_command_delivered();
     logic [31:0] status;
     int tries;
     tries = 0;
     do begin
       read_register(REG_STATUS, status);
+      check_status_word(status);
       tries++;
       if (tries > 200) begin
         fail_now("a command written to CONTROL stays pending");
@@ -636,6 +647,7 @@ module windlass_tb;
 
   task automatic read_status(output logic [31:0] status);
     read_register(REG_STATUS, status);
+    check_status_word(status);
   endtask
 
   // DURABILITY
@@ -806,11 +818,46 @@ module windlass_tb;
     $display("cycles: %0d", cycle);
   endtask
 
+  // ECC_ERRORS is read until it shows the expected bytes, since the
+  // snapshot trails the core by up to two round trips.
+  task automatic expect_error_counts(int expected[4], string what);
+    logic [31:0] counts;
+    bit          matched;
+    int          tries;
+    tries = 0;
+    do begin
+      read_register(REG_ECC_ERRORS, counts);
+      matched = 1;
+      for (int i = 0; i < 4; i++) begin
+        if (expected[i] >= 0 && int'(counts[8*i +: 8]) != expected[i]) begin
+          matched = 0;
+        end
+      end
+      tries++;
+    end while (!matched && tries < 30);
+    register_checks++;
+    if (!matched) begin
+      fail($sformatf("%s: ECC_ERRORS %h, counts %0d %0d %0d %0d expected (log corrected, log uncorrectable, bank corrected, bank uncorrectable, -1 not checked)",
+                     what, counts, expected[0], expected[1], expected[2], expected[3]));
+    end
+  endtask
+
   task automatic finish_run(int durable_limit);
+    logic [31:0] value;
     stop_traffic();
     wait_answered(15000);
     wait_all_durable(durable_limit);
     wait_cycles(10);
+
+    // NO UNEXPECTED ERROR EVENTS
+    expect_error_counts(error_counts_expected, "end of run");
+    if (error_counts_expected[COUNT_LOG_UNCORRECTABLE] == 0 && error_counts_expected[COUNT_BANK_UNCORRECTABLE] == 0) begin
+      read_register(REG_IRQ_STATUS, value);
+      register_checks++;
+      if (value[IRQ_UNCORRECTABLE]) begin
+        fail($sformatf("IRQ_STATUS %h shows an uncorrectable error in a run without one", value));
+      end
+    end
     if (model.responses_checked == 0 || model.values_checked == 0 || model.epochs_checked == 0) begin
       fail("the run checked no response value or no durable image");
     end
@@ -886,6 +933,84 @@ module windlass_tb;
       fail($sformatf("%s: %0d barriers in %0d cycles, %0d to %0d expected", what, closes, window,
                      at_least, at_most));
     end
+  endtask
+
+  // MACRO FAULTS
+  // The macro models take their stuck-at faults from these plusargs. The
+  // bench reads the same settings to know which errors and fails to expect.
+  function automatic bit macro_fault(string name, output int address, output logic [255:0] mask,
+                                     output int value);
+    string setting;
+    int    fields;
+    int    colons;
+    address = 0;
+    mask = '0;
+    value = 0;
+    if (!$value$plusargs({"stuck_", name, "=%s"}, setting)) begin
+      return 0;
+    end
+    colons = 0;
+    for (int i = 0; i < setting.len(); i++) begin
+      colons += int'(setting[i] == ":");
+    end
+    if (colons == 2) begin
+      fields = $sscanf(setting, "%d:%h:%d", address, mask, value);
+    end else begin
+      fields = $sscanf(setting, "%d:%h", address, mask);
+    end
+    return fields == colons + 1 && mask != '0;
+  endfunction
+
+  function automatic bit macro_faulty(string name);
+    int           address;
+    logic [255:0] mask;
+    int           value;
+    return macro_fault(name, address, mask, value);
+  endfunction
+
+  // BIST_FAIL bit 3b is the data macro of bank b, 3b+1 its check-bit macro,
+  // 3b+2 its tag macro, and the log macros follow the banks.
+  function automatic logic [31:0] expected_bist_fail();
+    logic [31:0] bits;
+    bits = '0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      bits[3*bank] = macro_faulty("fakeram7_256x256");
+      bits[3*bank + 1] = macro_faulty("fakeram7_256x32");
+      bits[3*bank + 2] = macro_faulty("fakeram7_256x34");
+    end
+    bits[3*NUM_BANKS +: 4] = {4{macro_faulty("fakeram_256x128")}};
+    return bits;
+  endfunction
+
+  task automatic wait_bist_done(int start, output logic [31:0] status);
+    do begin
+      read_status(status);
+      if (cycle - start > 8000) begin
+        fail_now("BIST not done within 8000 cycles");
+      end
+    end while (!status[STATUS_BIST_DONE] || status[STATUS_BIST_BUSY]);
+  endtask
+
+  task automatic check_bist_result(logic [31:0] status);
+    logic [31:0] value;
+    logic [31:0] expected;
+    expected = expected_bist_fail();
+    register_checks++;
+    if (status[STATUS_BIST_PASS] != (expected == '0)) begin
+      fail($sformatf("BIST_PASS is %b, BIST_FAIL %h expected, STATUS %h", status[STATUS_BIST_PASS], expected, status));
+    end
+    // The fail flags are sticky, so every snapshot after the run must show
+    // the same value. Reads spread over several round trips check that.
+    for (int k = 0; k < 8; k++) begin
+      read_register(REG_BIST_FAIL, value);
+      register_checks++;
+      if (value != expected) begin
+        fail($sformatf("BIST_FAIL reads %h in read %0d after the run, %h expected from the stuck bits of this run",
+                       value, k, expected));
+      end
+      repeat (5) @(posedge hclk);
+    end
+    $display("bist: BIST_FAIL %h, pass %b", value, status[STATUS_BIST_PASS]);
   endtask
 
   // FULL LOAD
@@ -969,6 +1094,26 @@ module windlass_tb;
   endtask
 
   // BANK HAZARDS
+  // Tag 2 of index 7 is dirty in the bank. With the write channel stopped,
+  // tag 1 takes its place, so the write-back of tag 2 waits in the memory
+  // port, and the fill of tag 2 that comes next must wait for it.
+  task automatic fill_against_write_back(int bank);
+    memory.wr_hold = 1;
+    send(0, OP_FETCH_ADD, word_of(make_line(bank, 7, 1), 2), 64'd11, '0);
+    wait_answered(1000);
+    send(0, OP_FETCH_ADD, word_of(make_line(bank, 7, 2), 2), 64'd12, '0);
+    wait_cycles(150);
+    if (model.outstanding() == 0) begin
+      fail($sformatf("bank %0d: an atomic on a line whose write-back cannot leave was answered before the write-back",
+                     bank));
+    end
+    memory.wr_hold = 0;
+    wait_answered(1000);
+    send(1, OP_FETCH_ADD, word_of(make_line(bank, 7, 1), 2), 64'd13, '0);
+    send(1, OP_FETCH_ADD, word_of(make_line(bank, 7, 2), 2), 64'd14, '0);
+    wait_answered(1000);
+  endtask
+
   task automatic test_hazards();
     line_addr_t a;
     line_addr_t b;
@@ -1048,21 +1193,7 @@ module windlass_tb;
     wait_answered(1000);
 
     // FILL AGAINST A WRITE-BACK OF THE SAME LINE
-    // With the write channel stopped, b's dirty victim waits in the bank or
-    // the memory port, so the fill of b must wait for it.
-    memory.wr_hold = 1;
-    send(0, OP_FETCH_ADD, word_of(a, 2), 64'd11, '0);
-    wait_answered(1000);
-    send(0, OP_FETCH_ADD, word_of(b, 2), 64'd12, '0);
-    wait_cycles(150);
-    if (model.outstanding() == 0) begin
-      fail("an atomic on a line whose write-back cannot leave was answered before the write-back");
-    end
-    memory.wr_hold = 0;
-    wait_answered(1000);
-    send(1, OP_FETCH_ADD, word_of(a, 2), 64'd13, '0);
-    send(1, OP_FETCH_ADD, word_of(b, 2), 64'd14, '0);
-    wait_answered(1000);
+    fill_against_write_back(2);
 
     // FULL MISS BUFFER AND QUEUE
     memory.fill_latency = 100;
@@ -1088,7 +1219,42 @@ module windlass_tb;
     if (model.bad_requests_checked != 4) begin
       fail($sformatf("%0d BAD_REQUEST responses, 4 expected", model.bad_requests_checked));
     end
+
+    // FILL AGAINST A WRITE-BACK IN THE OTHER BANKS
+    // The memory port picks the fill request to hold by the bank bits of the
+    // staged write, so every bank is tried.
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (bank != 2) begin
+        send(0, OP_FETCH_ADD, word_of(make_line(bank, 7, 1), 1), 64'd1, '0);
+        wait_answered(1000);
+        send(1, OP_FETCH_ADD, word_of(make_line(bank, 7, 2), 1), 64'd1, '0);
+        wait_answered(1000);
+        fill_against_write_back(bank);
+      end
+    end
     $display("hazards: %0d fills seen shortly after a write of the same line", memory.fills_after_recent_write);
+
+    // SECOND SPINE SLOT INTO AN IDLE BANK
+    // Two requests taken in one cycle go down the spine side by side, so the
+    // bank of the west1 request sees it alone in the second slot. The idle
+    // bank must open its clock gate for it in either phase of its read and
+    // write cycles, also when nothing follows in the next cycle. A burst on
+    // the same bank comes a cycle later and fills its queue, so that a queue
+    // credit lost or gained on the way shows.
+    for (int k = 0; k < 4 * NUM_BANKS; k++) begin
+      int bank;
+      bank = k % NUM_BANKS;
+      wait_cycles(20 + k / NUM_BANKS);
+      send(0, OP_FETCH_ADD, word_of(make_line(bank + 1, 12 + k, 1), k % 4), 64'(k + 1), '0);
+      send(1, OP_FETCH_ADD, word_of(make_line(bank, 12 + k, 1), k % 4), 64'(k + 1), '0);
+      send(0, OP_FETCH_ADD, word_of(make_line(bank + 1, 12 + k, 1), (k + 1) % 4), 64'(k + 1), '0);
+      send(1, OP_FETCH_ADD, word_of(make_line(bank + 2, 12 + k, 1), k % 4), 64'(k + 1), '0);
+      for (int i = 0; i < 5; i++) begin
+        send(0, OP_FETCH_ADD, word_of(make_line(bank, 12 + k, 1), i % 4), 64'd1, '0);
+        send(1, OP_FETCH_ADD, word_of(make_line(bank, 40 + k, 1), i % 4), 64'd1, '0);
+      end
+      wait_answered(2000);
+    end
 
     set_epoch_interval(EPOCH_INTERVAL_RESET);
     finish_run(3000);
@@ -1190,6 +1356,90 @@ module windlass_tb;
     finish_run(3000);
   endtask
 
+  // A compare-swap is logged in the log word that holds the run's stuck log
+  // bit, with a one on that bit of its compare value, so its replay must
+  // correct the entry or the swap is lost. Without a stuck bit the same
+  // entry replays with no error.
+  task automatic replay_corrected_entry();
+    int           address;
+    logic [255:0] mask;
+    int           value;
+    bit           faulty;
+    int           stuck_bit;
+    int           compare_lsb;
+    int           fillers;
+    int           expected[4];
+    logic [31:0]  counts;
+    log_entry_t   probe;
+    word_addr_t   scratch;
+    word_addr_t   word;
+    word_t        old_value;
+
+    // Place of the compare field in a log entry, whose bits 119:0 the low
+    // log macro holds
+    probe = '0;
+    probe.compare = '1;
+    compare_lsb = 0;
+    while (!probe[compare_lsb]) begin
+      compare_lsb++;
+    end
+
+    faulty = macro_fault("fakeram_256x128", address, mask, value);
+    stuck_bit = compare_lsb + 48;
+    if (faulty) begin
+      stuck_bit = -1;
+      for (int i = 0; i < 128; i++) begin
+        if (mask[i]) begin
+          stuck_bit = stuck_bit < 0 ? i : 999;
+        end
+      end
+      if (value != 0 || stuck_bit < compare_lsb || stuck_bit >= compare_lsb + 64) begin
+        fail_now($sformatf("stuck log bits %h: one bit of the compare field (%0d to %0d), stuck at 0, expected",
+                           mask, compare_lsb, compare_lsb + 63));
+      end
+    end else begin
+      address = 5;
+    end
+
+    // The swap and the compare-swap take the two sequence numbers before and
+    // at the even entry of that log word. Up to a log's worth of fillers go
+    // first, and retire as their epochs close.
+    scratch = word_of(make_line(0, 90, 1), 0);
+    word = word_of(make_line(1, 90, 1), 0);
+    fillers = ((2 * address - 1 - int'(model.next_seq())) % LOG_DEPTH + LOG_DEPTH) % LOG_DEPTH;
+    for (int i = 0; i < fillers; i++) begin
+      send(0, OP_FETCH_ADD, scratch, 64'd1, '0);
+    end
+    wait_answered(5000);
+    wait_all_durable(5000);
+    set_epoch_interval(60000);
+    old_value = {$urandom, $urandom} | (64'd1 << (stuck_bit - compare_lsb));
+    send(0, OP_SWAP, word, old_value, '0);
+    send(0, OP_COMPARE_SWAP, word, 64'($urandom), old_value);
+    wait_answered(2000);
+    if (int'(model.next_seq() - 16'd1) % LOG_DEPTH != 2 * address) begin
+      fail_now($sformatf("test error: the compare-swap took sequence %0d, not the log word %0d",
+                         model.next_seq() - 16'd1, address));
+    end
+
+    read_register(REG_ECC_ERRORS, counts);
+    for (int i = 0; i < 4; i++) begin
+      expected[i] = int'(counts[8*i +: 8]);
+    end
+    expected[COUNT_LOG_CORRECTED] += int'(faulty);
+    power_loss(30, 0);
+    wait_cycles(20);
+    wait_open(3000);
+    expect_error_counts(expected, "replay of the log entry on the stuck bit");
+
+    // The next atomic on the word reads the swapped value
+    send(1, OP_FETCH_ADD, word, 64'd0, '0);
+    wait_answered(1000);
+    set_epoch_interval(EPOCH_INTERVAL_RESET);
+    $display("powerloss: compare-swap replayed from log word %0d, %s", address,
+             faulty ? $sformatf("stuck bit %0d", stuck_bit) : "no stuck bit");
+  endtask
+
   // POWER LOSS
   task automatic test_powerloss();
     int target;
@@ -1270,6 +1520,16 @@ module windlass_tb;
     power_loss(15, -1);
     wait_recovered(3000);
     wait_cycles(200);
+
+    // CORRECTED LOG ENTRY IN THE REPLAY
+    // The earlier replays may have met the stuck bit as well, so the log's
+    // corrected count is checked only over this step.
+    stop_traffic();
+    wait_answered(3000);
+    replay_corrected_entry();
+    if (macro_faulty("fakeram_256x128")) begin
+      error_counts_expected[COUNT_LOG_CORRECTED] = -1;
+    end
     finish_run(4000);
   endtask
 
@@ -1395,6 +1655,16 @@ module windlass_tb;
         expect_error_response(1, REG_CONTROL, 3'b010, "close command during a core reset");
         read_register(REG_EPOCH_INTERVAL, value);
         check_interval(value, 1, 1, 45, "read during a core reset");
+
+        // The reads as the reset clears come before the first snapshot
+        // after it, and read_status checks that they show zero fields.
+        read_status(value);
+        for (int tries = 0; value[STATUS_CORE_IN_RESET] || !value[STATUS_VALID]; tries++) begin
+          if (tries == 30) begin
+            fail_now($sformatf("STATUS %h: no valid snapshot within 30 reads of a core reset", value));
+          end
+          read_status(value);
+        end
       end
     join
     wait_accepting(1500);
@@ -1420,13 +1690,133 @@ module windlass_tb;
     read_register(REG_EPOCH_INTERVAL, value);
     check_interval(value, 1, 1, 45, "after a refused halfword write");
     set_epoch_interval(EPOCH_INTERVAL_RESET);
+
+    // FIRST STATUS READ AFTER A FABRIC RESET
+    // A snapshot needs a whole round trip, so a read at the first edge after
+    // the reset still finds STATUS_VALID clear and the snapshot fields zero.
+    fabric_reset_first_access(FABRIC_RESET_CYCLES, 0.6, 0, REG_STATUS, '0, value, okay, completed);
+    register_checks++;
+    if (!completed || !okay) begin
+      fail($sformatf("STATUS read at the first edge after a fabric reset: completed %b okay %b", completed, okay));
+    end else if (value[STATUS_VALID] || value[23:0] != '0) begin
+      fail($sformatf("STATUS reads %h at the first edge after a fabric reset, before any snapshot", value));
+    end
+    for (int tries = 0; !value[STATUS_VALID]; tries++) begin
+      if (tries == 12) begin
+        fail_now("STATUS_VALID not set within 12 reads after a fabric reset");
+      end
+      read_status(value);
+    end
+
     finish_run(3000);
   endtask
 
   // ECC
+  // One atomic at a time, so that every read that meets an error is an
+  // event of its own cycle.
+  task automatic serial(bit port, logic [1:0] op, word_addr_t word, word_t operand, word_t compare);
+    send(port, op, word, operand, compare);
+    wait_answered(1000);
+  endtask
+
+  // The data macros of the run hold stuck-at-0 bits at one index, one bit of
+  // word 2 and two of word 3. A word stored with a one on a stuck bit reads
+  // with an error, so the values written choose the error class: a one on
+  // one bit gives a single error, ones on both bits of word 3 a double one.
+  task automatic stuck_data_bits();
+    int           index;
+    logic [255:0] mask;
+    int           value;
+    int           word2_bit;
+    int           word3_bits[$];
+    logic [31:0]  counts;
+    int           expected[4];
+    line_addr_t   lines[NUM_BANKS];
+    word_addr_t   word2;
+    word_addr_t   word3;
+    word_t        value2;
+    word_t        value3;
+    word_t        single3;
+    word_t        double3;
+    int           line_tag;
+
+    if (!macro_fault("fakeram7_256x256", index, mask, value)) begin
+      fail_now("the ecc test needs stuck data bits, +stuck_fakeram7_256x256=INDEX:MASK");
+    end
+    word2_bit = -1;
+    for (int i = 0; i < 256; i++) begin
+      if (mask[i] && i / 64 == 2 && word2_bit < 0) begin
+        word2_bit = i % 64;
+      end else if (mask[i] && i / 64 == 3) begin
+        word3_bits.push_back(i % 64);
+      end else if (mask[i]) begin
+        word2_bit = -2;
+      end
+    end
+    if (value != 0 || word2_bit < 0 || word3_bits.size() != 2) begin
+      fail_now($sformatf("stuck data bits %h: one bit of word 2 and two of word 3, stuck at 0, expected", mask));
+    end
+    single3 = 64'd1 << word3_bits[0];
+    double3 = single3 | (64'd1 << word3_bits[1]);
+
+    read_register(REG_ECC_ERRORS, counts);
+    for (int i = 0; i < 4; i++) begin
+      expected[i] = int'(counts[8*i +: 8]);
+    end
+
+    // SINGLE ERRORS
+    // The first atomic fills the line, and the fill must bring words 2 and 3
+    // with zeros on the stuck bits, so the tag is picked to give that.
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      line_tag = 0;
+      do begin
+        line_tag++;
+        lines[bank] = make_line(bank, index, line_tag);
+        value2 = model.head_value(word_of(lines[bank], 2));
+        value3 = model.head_value(word_of(lines[bank], 3));
+      end while ((value2[word2_bit] || (value3 & double3) != '0) && line_tag < 1000);
+      if (value2[word2_bit] || (value3 & double3) != '0) begin
+        fail_now($sformatf("no line of bank %0d at index %0d starts with zeros on the stuck bits", bank, index));
+      end
+      word2 = word_of(lines[bank], 2);
+      word3 = word_of(lines[bank], 3);
+      value2 = {$urandom, $urandom} | (64'd1 << word2_bit);
+      value3 = ({$urandom, $urandom} & ~double3) | single3;
+      serial(0, OP_FETCH_ADD, word_of(lines[bank], 0), 64'd1, '0);
+      serial(0, OP_SWAP, word2, value2, '0);
+      serial(1, OP_SWAP, word3, value3, '0);
+      serial(0, OP_FETCH_ADD, word2, 64'd0, '0);
+      serial(1, OP_FETCH_ADD, word3, 64'd0, '0);
+
+      // The last three reads meet the single error of word 2
+      expected[COUNT_BANK_CORRECTED] += 3;
+    end
+    expect_error_counts(expected, "single errors in words 2 and 3");
+
+    // DOUBLE ERROR IN WORD 3
+    // The atomic on word 3 is answered DATA_ERROR, and one on word 2 of the
+    // same line goes ahead with the corrected value.
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      word2 = word_of(lines[bank], 2);
+      word3 = word_of(lines[bank], 3);
+      serial(0, OP_SWAP, word3, model.head_value(word3) | double3, '0);
+      model.expect_data_error(word3);
+      serial(1, OP_FETCH_ADD, word3, 64'd1, '0);
+      serial(0, OP_FETCH_ADD, word2, 64'd0, '0);
+
+      // All three reads meet a single error, the last two also the double
+      expected[COUNT_BANK_CORRECTED] += 3;
+      expected[COUNT_BANK_UNCORRECTABLE] += 2;
+    end
+    expect_error_counts(expected, "double errors in word 3");
+    $display("ecc: stuck data bits at index %0d, word 2 bit %0d, word 3 bits %0d and %0d",
+             index, word2_bit, word3_bits[0], word3_bits[1]);
+  endtask
+
   task automatic test_ecc();
     line_addr_t  lines[4][NUM_BANKS];
     logic [31:0] value;
+    int          start;
     word_addr_t  word;
     logic [31:0] arm;
 
@@ -1545,6 +1935,12 @@ module windlass_tb;
     send(1, OP_FETCH_ADD, word_of(make_line(4, 70, 1), 0), 64'd1, '0);
     wait_answered(1000);
 
+    // STUCK BITS IN WORDS 2 AND 3
+    // The flush of these lines meets the errors again, so it goes before
+    // the clear.
+    stuck_data_bits();
+    wait_all_durable(3000);
+
     // CLEAR
     write_register(REG_ECC_ERRORS, 32'hffff_ffff);
     read_register(REG_ECC_ERRORS, value);
@@ -1552,6 +1948,16 @@ module windlass_tb;
     if (value != '0) begin
       fail($sformatf("ECC_ERRORS reads %h after clearing", value));
     end
+    write_register(REG_IRQ_STATUS, 32'd1 << IRQ_UNCORRECTABLE);
+
+    // BIST WITH STUCK BITS
+    // Every macro type with a stuck bit in this run must fail, and no other.
+    wait_all_durable(3000);
+    wait_cycles(50);
+    start = cycle;
+    command(CONTROL_BIST_START, 32'd0);
+    wait_bist_done(start, value);
+    check_bist_result(value);
     set_epoch_interval(EPOCH_INTERVAL_RESET);
     finish_run(3000);
   endtask
@@ -1679,12 +2085,7 @@ module windlass_tb;
     if (!status[STATUS_BIST_BUSY] || !status[STATUS_BIST_REFUSED]) begin
       fail($sformatf("BIST start during a run not refused, STATUS %h", status));
     end
-    do begin
-      read_status(status);
-      if (cycle - start > 8000) begin
-        fail_now("BIST not done within 8000 cycles");
-      end
-    end while (!status[STATUS_BIST_DONE] || status[STATUS_BIST_BUSY]);
+    wait_bist_done(start, status);
     done_seen = cycle;
     wait_answered(1000);
     accept_cycle = model.history[model.last_index()].accept_cycle;
@@ -1697,15 +2098,7 @@ module windlass_tb;
                      done_seen - start, BIST_CYCLES));
     end
     $display("bist: done seen %0d cycles after the start", done_seen - start);
-    register_checks++;
-    if (!status[STATUS_BIST_PASS]) begin
-      fail($sformatf("BIST did not pass, STATUS %h", status));
-    end
-    read_register(REG_BIST_FAIL, value);
-    register_checks++;
-    if (value != '0) begin
-      fail($sformatf("BIST_FAIL reads %h, no macro may fail", value));
-    end
+    check_bist_result(status);
     read_register(REG_IRQ_STATUS, value);
     register_checks++;
     if (!value[IRQ_BIST_DONE] || !ahb_irq) begin
