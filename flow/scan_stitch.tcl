@@ -162,3 +162,8 @@ puts "Scan chains: $chain_count over $total flops, lengths [lindex [lsort -integ
 [lindex [lsort -integer $lengths] end], clocks $clocks, $lockups lockup latches"
 
 source $::env(WINDLASS_ROOT)/flow/test_trees.tcl
+
+# Timing repair took away the port buffers of the four chains that start on
+# fabric flops, so the port buffers and gates are kept as placed, once the
+# test_mode tree has taken the gates' inputs.
+set_dont_touch [get_cells {scan_in_buffer_* scan_out_gate_* scan_out_buffer_*}]
