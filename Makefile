@@ -31,7 +31,7 @@ CI_BACK = ci-flow ci-targets ci-early ci-equiv xcheck-netlist scan-shift
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/results.txt
-	-$(MAKE) --no-print-directory -j2 ci-front ci-back
+	-@$(MAKE) --no-print-directory -j1 ci-front & $(MAKE) --no-print-directory -j1 ci-back & wait
 	@cat $(CI_OUT)/results.txt
 	@passed=$$(grep -c ' PASS$$' $(CI_OUT)/results.txt); \
 	failed=$$(grep -c ' FAIL$$' $(CI_OUT)/results.txt); \

@@ -12,7 +12,9 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SRAM_LEFS = $(foreach sram,fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram7_256x34,$(PLATFORM_DIR)/lef/$(sram).lef)
 
-STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow's goals of one call run in order, so it never takes a job
+# server: under make -j its floorplan read a synthesis result not yet written.
+STOCK_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_DIR)/config.mk) WORK_HOME=$(WINDLASS_BUILD)/stock \
   WINDLASS_BUILD=$(WINDLASS_BUILD) NUM_CORES=$(FLOW_CORES)
 STOCK_RESULTS = $(WINDLASS_BUILD)/stock/results/asap7/windlass/base
