@@ -58,12 +58,15 @@ set_false_path -hold -from [get_ports pl_fail]
 # so the value at a D pin is never stored in shift; the flops outside the
 # chains are synchronizer stages, whose inputs cross asynchronously in
 # functional mode and are not observed in shift. The functional crossings
-# between the clocks are therefore not checked for hold where they end on a
-# D pin. They are inter-clock paths, so no path inside one clock is excepted.
-# Every crossing ends in the control registers.
-set data_pins [get_pins u_regs.*/D]
-set_false_path -hold -from [get_clocks clk] -through $data_pins -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -through $data_pins -to [get_clocks clk]
+# between the clocks are therefore not checked for hold at the D pins where
+# they end. These are the control registers' receiving registers of each
+# clock, and only paths from the other clock are excepted.
+set fabric_receivers [get_pins {u_regs.status_q*/D u_regs.u_handshake.u_core_reset_sync.meta*/D
+  u_regs.u_handshake.u_acknowledge_sync.meta*/D}]
+set core_receivers [get_pins {u_regs.epoch_interval*/D u_regs.command_q*/D u_regs.ecc_inject*/D
+  u_regs.u_handshake.u_request_sync.meta*/D}]
+set_false_path -hold -from [get_clocks clk] -to $fabric_receivers
+set_false_path -hold -from [get_clocks hclk] -to $core_receivers
 
 # RESETS
 # Both resets stay released while the chains shift: a reset would clear the
