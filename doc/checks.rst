@@ -132,7 +132,7 @@ one flop at most, which also means that every scan flop lies on one chain.
 Results
 -------
 
-The layout checks ran on the final layout of run r10, built from the RTL of
+The layout checks ran on the final layout of run r11, built from the RTL of
 ``3b950b3`` with scan stitched and clock gates inferred. The RTL checks ran on
 the same RTL. Run times include building the models.
 
@@ -145,7 +145,7 @@ the same RTL. Run times include building the models.
      - Last result
      - Seen to fail
    * - ``equiv``
-     - 63 s
+     - 69 s
      - pass, the final netlist against the RTL
      - ``equiv_bad.sh``, the buffer of ``west0_ready`` made an inverter: not
        equivalent after 4 min 47 s
@@ -166,7 +166,7 @@ the same RTL. Run times include building the models.
      - ``idle_enables_bad.sh``, the tag macros also read in every cycle
        without a write: all four enabled in all 2434 idle cycles
    * - ``scan-shift``
-     - 20 s
+     - 28 s
      - pass, 23,602 flops in chains of 737 and 738
      - ``scan_shift_bad.sh``, the middle scan flop of the netlist with its
        scan input tied low: one chain broken
@@ -235,7 +235,7 @@ The standard cells are the sequential, combinational and clock groups. The
 macros' power from their Liberty views is listed beside them and is not part
 of the ratios.
 
-.. list-table:: Power at TT, 25 C (mW), final layout of run r10, RTL of ``3b950b3``
+.. list-table:: Power at TT, 25 C (mW), final layout of run r11, RTL of ``3b950b3``
    :header-rows: 1
    :widths: 14 13 13 12 14 12 11 11
 
@@ -248,35 +248,35 @@ of the ratios.
      - Share
      - Limit
    * - ``workload``
-     - 23.05
-     - 21.31
-     - 0.088
-     - 44.45
-     - 33.18
+     - 23.39
+     - 21.38
+     - 0.087
+     - 44.85
+     - 33.14
      - 100%
      -
    * - ``quarter``
-     - 16.96
+     - 17.15
      - 14.65
-     - 0.091
-     - 31.70
-     - 18.77
-     - 71.3%
+     - 0.089
+     - 31.89
+     - 18.74
+     - 71.1%
      - 40%
    * - ``idle``
-     - 7.27
-     - 3.23
-     - 0.120
-     - 10.61
+     - 7.04
+     - 3.09
+     - 0.117
+     - 10.24
      - 2.06
-     - 23.9%
+     - 22.8%
      - 15%
 
 Both targets are missed, so the check fails. Quarter load is half of full load
 at four banks, and the clock tree and the registers whose clocks are not gated
-cost the same at any load. In the idle window the clock group took 5.48 mW,
-the sequential group 4.77 mW and the combinational group 0.37 mW. A breakdown
-of the same window by instance showed 3666 of the 23,602 scan flops still
+cost the same at any load. In the idle window of r10 the clock group took
+5.48 mW, the sequential group 4.77 mW and the combinational group 0.37 mW. A
+breakdown of the same window by instance showed 3666 of the 23,602 scan flops still
 clocked, 591 in each bank, 713 in the log unit and all 354 of the control
 registers.
 
@@ -303,7 +303,7 @@ full-load power. Each rail may drop at most 3% of 0.7 V, that is 21 mV.
   get 8.4e-3 and 8.9e-3 with ``set_layer_rc``, beside the platform's 1.25e-2
   for M7. The other layers and vias keep the platform's values.
 
-The solver must report the total power that was given (76.41 mW) to within
+The solver must report the total power that was given (76.91 mW on r11) to within
 0.1%, so that no cell falls back to a default activity, and the worst drop in
 its voltage file must match its own report. ``tests/ir_drop.py`` then draws a
 map of each rail (``build/checks/ir/vdd.png`` and ``vss.png``) with KLayout's
@@ -342,9 +342,9 @@ drawn as squares, and the worst pin is boxed.
      -
      -
 
-The standard cells drew 55.56 mW and the macros 20.85 mW.
+The standard cells drew 56.06 mW and the macros 20.85 mW.
 
-.. list-table:: Static IR drop at 1.25 times full load, run r10
+.. list-table:: Static IR drop at 1.25 times full load, run r11
    :header-rows: 1
    :widths: 10 14 12 22 42
 
@@ -354,26 +354,27 @@ The standard cells drew 55.56 mW and the macros 20.85 mW.
      - Place (um)
      - Instance
    * - VDD
-     - 13.26 mV
-     - 1.89%
-     - (226.80, 85.05)
-     - ``clkbuf_leaf_5__025416_``
+     - 14.44 mV
+     - 2.06%
+     - (33.67, 127.71)
+     - ``FILLER_465_583``
    * - VSS
-     - 14.48 mV
-     - 2.07%
-     - (210.38, 49.68)
-     - ``clkbuf_leaf_3__025416_``
+     - 15.10 mV
+     - 2.16%
+     - (28.19, 95.58)
+     - ``clkbuf_4_0__f_clk``
 
-Both rails are within the limit. The worst pin of each rail is a clock
-buffer, and the average drop was about 6.0 mV on each rail.
+Both rails are within the limit. The worst pins lie in the west strip beside
+the log macros. The maps of r11 are ``doc/ir_vdd.png`` and ``doc/ir_vss.png``,
+written by ``make ir``. On r10 the worst drops were 13.26 mV (1.89%) on VDD
+and 14.48 mV (2.07%) on VSS, at clock buffers in the east half.
 
 Power and IR results
 --------------------
 
-Both checks ran on the final layout of run r10 (RTL of ``3b950b3``) at HEAD
-``62869b1``, with the testbench's edits then not yet committed. On the final
-layout of run r09 the same checks gave idle 22.8% and quarter load 71.1% of
-44.40 mW, and 2.00% on VDD and 2.04% on VSS.
+Both checks ran on the final layout of run r11 (RTL of ``3b950b3``). On r10
+the same checks gave idle 23.9% and quarter load 71.3% of 44.45 mW, and on
+r09 idle 22.8% and quarter load 71.1% of 44.40 mW.
 
 .. list-table::
    :header-rows: 1
@@ -384,20 +385,19 @@ layout of run r09 the same checks gave idle 22.8% and quarter load 71.1% of
      - Last result
      - Seen to fail
    * - ``power``
-     - 3 min 50 s
-     - fail, idle 23.9% and quarter load 71.3% of 44.45 mW
+     - 4 min 32 s
+     - fail, idle 22.8% and quarter load 71.1% of 44.85 mW
      - ``power_bad.sh``, the dump matched under the testbench instead of the
        engine: 505,222 pins without activity from the dump
    * - ``ir``
-     - 13 s
-     - pass, VDD 1.89% and VSS 2.07%
+     - 14 s
+     - pass, VDD 2.06% and VSS 2.16%
      - ``ir_bad.sh``, bumps on a 150 um grid, four of each net: VDD 9.58%
        and VSS 6.81%
 
-The power check took 17 s to build the netlist, 100 s for the three
-simulations and 109 s for the three power reports, which run side by side.
-Other runs of it took from 3 min 16 s, as the machine's load varied. The dumps
-take about 2 GB together and are deleted after the reports.
+The power check builds the netlist, runs the three simulations side by side
+and then the three power reports side by side. The dumps take about 2 GB
+together and are deleted after the reports.
 
 Power and IR notes
 ------------------

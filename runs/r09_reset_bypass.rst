@@ -6,7 +6,8 @@ kept by synthesis. The port bits that the interface fixes are listed in the
 sign-off configuration. Synthesis gives 96,302 cells (5.1% SLVT, 14,631 um2); the final
 layout holds 129,046 cells besides fill and taps, 13,426 of them hold buffers.
 
-Timing from the whole sign-off run, with extracted parasitics:
+Timing from the sign-off run on r09, which was stopped after its gate-level
+runs to start r10, with extracted parasitics:
 
 =====  ======  ============  ===========
 mode   corner  setup (ps)    hold (ps)

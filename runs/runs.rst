@@ -103,11 +103,31 @@ something.
      - as r03
    * - r09
      - commit 3b950b3
-     - GDS, whole sign-off
+     - GDS, sign-off in part
      - 96,302 synthesized, 129,046 final
      - +18.9 (sign-off)
      - 0
      - +9.8 (sign-off)
+     - 0
+     - 0 router markers
+     - 14,631 synthesized
+   * - r10
+     - commit 3b950b3 (frozen)
+     - GDS, whole sign-off
+     - 96,302 synthesized, 128,272 final
+     - +11.3 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0 router markers, DRC pass
+     - 14,631 synthesized
+   * - r11
+     - commit 3b950b3 (frozen)
+     - GDS, whole sign-off
+     - 96,302 synthesized, 128,176 final
+     - +28.1 (sign-off)
+     - 0
+     - +7.7 (sign-off)
      - 0
      - 0 router markers
      - 14,631 synthesized
@@ -117,4 +137,6 @@ fits on one level, so the bank count went to four (r02). r03 and r04 tried
 two arrangements of the four-bank macro rows. r05 and r06 are the first detailed routes: touching macros left spacing
 faults and shorts, and r06's gaps between macro columns halved them. r07 was the first
 route with no marker. r08 made the final netlist readable and fixed shift
-timing, r09 the reset crossings and the flow's own timing report.
+timing, r09 the reset crossings and the flow's own timing report. r10
+fixed the scan tree's slew and r11 kept the scan port buffers; the RTL was
+frozen at commit 3b950b3 from r10 on.
