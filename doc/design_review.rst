@@ -86,9 +86,8 @@ misses a target, and minor otherwise. Bench runs are named by their
      - Macro clocks arrive 30 to 50 ps before the bank flops, so about 20 ps
        of data delay remains, paid by issue and write back.
      - hold repair count of the flow, clock arrival report of each stage.
-       On r10 the macro clocks lead their units' flops by 30.6 to 50.5 ps at
-       SS, two of them up to 0.5 ps past 50 ps. The final layout holds
-       12,801 hold buffers.
+       On r11 the macro clocks lead their units' flops by 34.4 to 48.7 ps at
+       SS. The final layout holds 12,948 hold buffers.
    * - R8
      - 97,000 synthesized cells plus kept registers and hold buffers give
        108,000 to 115,000 placed cells, and four banks reach only about 1,790
@@ -118,8 +117,8 @@ misses a target, and minor otherwise. Bench runs are named by their
      - serious
      - Gate each macro clock with its enable, and feed each bump over the M9
        straps under its pad (about 1.3% at 1.6 W/mm2, estimate).
-     - sign-off power and ir, IR maps. On r10 the own IR check gives 1.89%
-       on VDD and 2.07% on VSS at 1.25 times full load, and sign-off's ir
+     - sign-off power and ir, IR maps. On r11 the own IR check gives 2.06%
+       on VDD and 2.16% on VSS at 1.25 times full load, and sign-off's ir
        check passes.
    * - R11
      - Flush and copy on write only read, so the tag stays dirty with a 3-bit
