@@ -133,7 +133,7 @@ FLAT_NETLISTS = $(CHECKS_BUILD)/layout/windlass.v $(BANK_LAYOUT_NETLIST)
 BANK_LEF = $(BANK_VIEWS)/bank.lef
 LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 
-.PHONY: layout-netlist cell-models xcheck xcheck-netlist idle-enables scan-shift
+.PHONY: layout-netlist cell-models xcheck xcheck-netlist idle-enables idle-enables-netlist scan-shift bench-netlist
 
 layout-netlist:
 	LEFS="$(LAYOUT_LEFS)" tests/layout_netlist.sh $(BANK_LEVEL_BUILD) $(BANK_LAYOUT_NETLIST)
@@ -164,9 +164,19 @@ xcheck-netlist: layout-netlist cell-models
 	  > $(CHECKS_BUILD)/xcheck_netlist/sim.log 2>&1; \
 	  tests/verdict.sh xcheck-netlist $$? $(CHECKS_BUILD)/xcheck_netlist/sim.log
 
-# Macro enables in idle cycles, and enable duty under the workload
+# Macro enables in idle cycles, and enable duty under the workload, on the
+# RTL and on the flat layout netlist
 idle-enables:
 	tests/idle_enables.sh $(CHECKS_BUILD)/idle_enables $(CHECK_RTL)
+
+idle-enables-netlist: layout-netlist cell-models
+	tests/idle_enables.sh --netlist $(CHECKS_BUILD)/idle_enables_netlist rtl/windlass_pkg.sv $(FLAT_NETLISTS) $(CELL_MODELS)
+
+# Every testbench run on the flat layout netlist, four at a time
+BENCH_JOBS ?= 4
+
+bench-netlist: layout-netlist cell-models
+	BENCH_JOBS=$(BENCH_JOBS) tests/bench_netlist.sh $(CHECKS_BUILD)/bench_netlist $(CELL_MODELS) $(FLAT_NETLISTS)
 
 # Scan shift through every chain of the flat layout netlist
 scan-shift: layout-netlist cell-models
@@ -195,7 +205,7 @@ utilization slvt-share:
 # The whole sign-off run of the bank, then of the top, whose levels check
 # reads the bank's, then every own check, from a clean checkout. All of them
 # run, and the target fails if any of them fails.
-OWN_CHECKS = equiv xcheck xcheck-netlist idle-enables scan-shift power ir flat-timing flat-clocks utilization slvt-share
+OWN_CHECKS = equiv xcheck xcheck-netlist idle-enables idle-enables-netlist bench-netlist scan-shift power ir flat-timing flat-clocks utilization slvt-share
 
 signoff: final
 	@status=0; \

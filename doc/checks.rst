@@ -10,7 +10,9 @@ both levels together:
 
 - equivalence of each level's layout netlist with its RTL
 - known control outputs after reset, on the RTL and on the flat netlist
-- no macro enable in an idle cycle, over all 28 macros
+- every testbench run on the flat netlist, the BIST over all 28 macros
+- no macro enable in an idle cycle, over all 28 macros, on the RTL and on
+  the flat netlist
 - scan shift through all 32 chains of the flat netlist
 - flat timing of both levels, and clock arrival through both levels
 - utilization and SLVT share over both levels
@@ -148,6 +150,42 @@ both.
 
 The four log macros (256x128) are enabled in 90.45% of the window on way 0
 and 90.40% on way 1.
+
+``make idle-enables-netlist`` runs the same monitor and both runs on the flat
+layout netlist with the kit's cell models, built like the testbench on the
+netlist (below), and fails on the same terms. In a layout netlist each macro
+is named by its path within its level as one escaped name
+(``\gen_bank[3].u_bank`` and, inside it, ``\u_data.u_macro``), so the monitor
+lists the 28 pins by name when ``NETLIST`` is defined. A pin that is not
+found stops the build, and the check fails.
+
+Testbench on the flat netlist
+-----------------------------
+
+``make bench-netlist`` builds ``tb/windlass_tb.sv`` on the flat layout
+netlist, the kit's cell models and the macro models of ``tb/models``, in
+place of the RTL and the bench's own cells. It runs every line of
+``tb/runs.txt`` and one more BIST run, four at a time. A run passes when it
+exits normally with the bench's own ``BENCH PASS`` as its last line and no
+error in its log, as in ``make bench``. The check fails on any other run, on
+a run that times out after 30 minutes or ends without a verdict, and when the
+netlist does not build.
+
+The runs are two-state, with every flop and macro word drawn at random at the
+start (the same seed for every run), as in the power check. We chose two
+states because the bench compares with ``!=``, so that an unknown value in
+four states would pass a compare that a wrong value fails. Unknown outputs
+after reset are left to the four-state check. The netlist runs without
+delays, so timing is left to the flat timing check, and scan to the scan
+shift.
+
+The bench's ``bist`` run expects no fail flag, which a BIST that skips a
+macro would also give. The extra run is ``bist`` with a stuck bit in every
+macro type, at bank index 250, which its traffic does not reach, and at log
+word 5, which only a replay reads. It must read ``BIST_FAIL`` as
+``0fffffff``, one flag for each of the 28 macros. The ``ecc`` run of the list
+also expects the 24 bank flags. The bench never looks inside the engine, so
+every run checks the same on the netlist as on the RTL.
 
 Scan shift
 ----------
@@ -325,6 +363,33 @@ r17:
      - bank: all targets met; top: utilization over both levels 52.7%
        against 62% and no routed wires, both open as listed in
        ``signoff/pending``, every other target met
+
+The testbench and idle checks on the flat netlist came later and ran on the
+top's clock-tree layout of r34, laid out by OpenROAD on the views of r17,
+with the bank of r17. The times are wall times, with the bench's runs four at
+a time, and include building the model (25 to 35 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 34 34
+
+   * - Check
+     - Time
+     - Result on the frozen RTL
+     - Seen to fail
+   * - ``bench-netlist``
+     - 3 min
+     - pass, 13 runs, the longest ``powerloss`` (55,469 cycles in 1.5 min).
+       ``BIST_FAIL`` reads 00000000 in ``bist``, 00ffffff in ``ecc`` and
+       0fffffff in the extra run
+     - ``bench_netlist_bad.sh``, write data bit 0 of the bank's data macro
+       and of one log macro tied low: all 13 runs fail, ``bist`` on
+       ``BIST_FAIL`` 04249249, the others on error counts or wrong values
+   * - ``idle-enables-netlist``
+     - 1.5 min
+     - pass, 2439 idle cycles, 28 macros, the window's duty as on the RTL
+     - ``idle_enables_netlist_bad.sh``, the enable of log way 0, half 1 tied
+       high: that macro alone enabled in all 2439 idle cycles
 
 Flat timing, clock arrival, power and IR drop need the top's final layout
 and were not run on the frozen RTL. The figures below are from the last

@@ -14,6 +14,38 @@ module macro_enables_tb;
   logic [MACROS-1:0] enable;
   string             names [MACROS];
 
+`ifdef NETLIST
+  // A layout netlist names each macro by its RTL path within the level, as
+  // one escaped name, which a generate loop cannot build.
+  assign enable[0]  = tb.dut.\gen_bank[0].u_bank .\u_data.u_macro .ce_in;
+  assign enable[1]  = tb.dut.\gen_bank[0].u_bank .\u_check.u_macro .ce_in;
+  assign enable[2]  = tb.dut.\gen_bank[0].u_bank .\u_tag.u_macro .ce_in;
+  assign enable[3]  = tb.dut.\gen_bank[1].u_bank .\u_data.u_macro .ce_in;
+  assign enable[4]  = tb.dut.\gen_bank[1].u_bank .\u_check.u_macro .ce_in;
+  assign enable[5]  = tb.dut.\gen_bank[1].u_bank .\u_tag.u_macro .ce_in;
+  assign enable[6]  = tb.dut.\gen_bank[2].u_bank .\u_data.u_macro .ce_in;
+  assign enable[7]  = tb.dut.\gen_bank[2].u_bank .\u_check.u_macro .ce_in;
+  assign enable[8]  = tb.dut.\gen_bank[2].u_bank .\u_tag.u_macro .ce_in;
+  assign enable[9]  = tb.dut.\gen_bank[3].u_bank .\u_data.u_macro .ce_in;
+  assign enable[10] = tb.dut.\gen_bank[3].u_bank .\u_check.u_macro .ce_in;
+  assign enable[11] = tb.dut.\gen_bank[3].u_bank .\u_tag.u_macro .ce_in;
+  assign enable[12] = tb.dut.\gen_bank[4].u_bank .\u_data.u_macro .ce_in;
+  assign enable[13] = tb.dut.\gen_bank[4].u_bank .\u_check.u_macro .ce_in;
+  assign enable[14] = tb.dut.\gen_bank[4].u_bank .\u_tag.u_macro .ce_in;
+  assign enable[15] = tb.dut.\gen_bank[5].u_bank .\u_data.u_macro .ce_in;
+  assign enable[16] = tb.dut.\gen_bank[5].u_bank .\u_check.u_macro .ce_in;
+  assign enable[17] = tb.dut.\gen_bank[5].u_bank .\u_tag.u_macro .ce_in;
+  assign enable[18] = tb.dut.\gen_bank[6].u_bank .\u_data.u_macro .ce_in;
+  assign enable[19] = tb.dut.\gen_bank[6].u_bank .\u_check.u_macro .ce_in;
+  assign enable[20] = tb.dut.\gen_bank[6].u_bank .\u_tag.u_macro .ce_in;
+  assign enable[21] = tb.dut.\gen_bank[7].u_bank .\u_data.u_macro .ce_in;
+  assign enable[22] = tb.dut.\gen_bank[7].u_bank .\u_check.u_macro .ce_in;
+  assign enable[23] = tb.dut.\gen_bank[7].u_bank .\u_tag.u_macro .ce_in;
+  assign enable[24] = tb.dut.\u_log.gen_way[0].gen_half[0].u_macro.u_macro .ce_in;
+  assign enable[25] = tb.dut.\u_log.gen_way[0].gen_half[1].u_macro.u_macro .ce_in;
+  assign enable[26] = tb.dut.\u_log.gen_way[1].gen_half[0].u_macro.u_macro .ce_in;
+  assign enable[27] = tb.dut.\u_log.gen_way[1].gen_half[1].u_macro.u_macro .ce_in;
+`else
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank
     assign enable[3*b]     = tb.dut.gen_bank[b].u_bank.u_data.u_macro.ce_in;
     assign enable[3*b + 1] = tb.dut.gen_bank[b].u_bank.u_check.u_macro.ce_in;
@@ -25,6 +57,7 @@ module macro_enables_tb;
       assign enable[3*NUM_BANKS + 2*w + h] = tb.dut.u_log.gen_way[w].gen_half[h].u_macro.u_macro.ce_in;
     end
   end
+`endif
 
   initial begin
     for (int b = 0; b < NUM_BANKS; b++) begin

@@ -112,7 +112,7 @@ step.
 | `make bank-final`, `make bank-views` | the bank level to GDS, and its LEF abstract and Liberty at SS, TT and FF |
 | `make place`, `make cts` | the top level through placement and the clock tree, after the bank |
 | `make final` | both levels to GDS |
-| `make equiv`, `make xcheck`, `make xcheck-netlist`, `make idle-enables`, `make scan-shift`, `make flat-timing`, `make flat-clocks`, `make utilization`, `make slvt-share`, `make power`, `make ir` | the project's own checks (doc/checks.rst) |
+| `make equiv`, `make xcheck`, `make xcheck-netlist`, `make idle-enables`, `make idle-enables-netlist`, `make bench-netlist`, `make scan-shift`, `make flat-timing`, `make flat-clocks`, `make utilization`, `make slvt-share`, `make power`, `make ir` | the project's own checks (doc/checks.rst) |
 | `make signoff` | rebuilds both levels, runs the whole sign-off of the bank and of the top, and every own check |
 | `make views` | gathers the hand-off views of both levels' final layouts into `build/handoff`: the top's merged GDS, LEF and Liberty at SS, TT and FF, each level's netlist, SPEF and mode constraints, and the bank's GDS, LEF and Liberty |
 
