@@ -468,11 +468,12 @@ the times include building the models.
      - ``power_bad.sh``, the dump matched under the testbench instead of the
        engine: 1,017,275 pins without activity from the dump
    * - ``ir``
-     - 18 s
-     - fail, bank copies drawn at single nodes. The bank's own drop is
-       0.24% on both rails
-     - ``ir_bad.sh``, bumps 150 um apart: VDD 16.20% and VSS 12.83% at
-       the top, its own cells 9.21% and 6.33%
+     - 7 min
+     - fail, the top's drop along the bank straps 5.10% on VDD and 5.60% on
+       VSS, sum 6.53% and 7.16% at 1.25 times (below)
+     - ``ir_bad.sh``, bumps 150 um apart: VDD 10.09% and VSS 8.61% at the
+       top, its own cells 6.24% and 5.23%. Bank copy 2 drawn at its own
+       supply pins: one copy drawn at a single node on each rail
 
 Flat timing in ps, at 5% OCV with propagated clocks:
 
@@ -626,16 +627,53 @@ Idle power now meets its target, and quarter load misses by 8.8 points. On
 r27 the figures were 6.6% and 49.0% of 97.02 mW, and on the single level of
 r11 22.8% and 71.1% of 44.85 mW.
 
-For IR the standard cells drew 120.87 mW and the macros 36.79 mW at 1.25
-times, 13.28 to 14.44 mW for each bank copy. Each bank copy's own drop is at
-most 2.1 mV at 1.25 times (0.24% at the workload's power) on both rails, at
-clock buffers. The top's own cells drop 1.89% on VDD and 1.77% on VSS at the
-workload's power, and the solver put each copy's load on a single M1 node at
-the copy's centre, where the drop is 8.2 to 10.9% at 1.25 times. Those
-figures include the point loads and are not the design's, so the IR check
-stays failed and its sum unchecked until the loads are spread over the bank
-pins. The maps of the two rails are ``doc/ir_vdd.png`` and
-``doc/ir_vss.png``, and show the banks over the limit for that reason.
+With OpenROAD standing in, ``make ir`` ran on r28 with its bank, on the
+instance powers of ``make power`` in the same tool (90.15 mW of standard cells
+at full load, against 96.69 mW above) and the macro duty of the frozen RTL.
+The standard cells drew 112.68 mW and the macros 38.15 mW at 1.25 times,
+13.33 to 14.09 mW for each bank copy, and the check took 7 minutes.
+
+.. list-table:: Static IR drop of r28 with its bank, each copy laid into the top's solve
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - VDD
+     - VSS
+     - Limit
+   * - top, own cells
+     - 1.31%
+     - 1.28%
+     -
+   * - top, along the bank straps
+     - 5.10%, bank 7
+     - 5.60%, bank 5
+     - 1.2%
+   * - bank
+     - 0.18%
+     - 0.18%
+     - 1.2%
+   * - sum, at 1.25 times
+     - 6.53% (45.7 mV)
+     - 7.16% (50.1 mV)
+     - 3%
+   * - joint, at 1.25 times
+     - 6.47%
+     - 7.10%
+     - 3%
+
+The level figures are at the workload's power. Along each copy's straps the
+top's drop rises from under 1% at the copy's west edge to about 5% at its
+east edge. Two of the top's M7 straps of each rail cross a copy, both over its
+west half (for VDD 1.9 and 45.1 um from its west edge), and the east 42 um of
+the copy is fed along its six M6 straps alone, which end 5.3 um short of the
+copy's east edge. The point loads of the first two-level top gave 8.2 to
+10.9% at one node, and the spread copies still leave the top's share over its
+limit, so the IR check stays failed on the top's grid over the banks. Run as
+it stood with OpenROAD, the check still found every copy at one node, and
+gave the top's own cells up to 183% because every cell also drew its default
+activity. The maps ``doc/ir_vdd.png`` and ``doc/ir_vss.png`` are still those
+of the point loads.
 
 Not yet run:
 
@@ -644,7 +682,6 @@ Not yet run:
   proves equal to the RTL of ``323e043`` (16 s), has setup +25.3 ps at SS and
   hold +9.5 ps at FF, and ``clk`` reaches its registers at a mean of 274 ps
   at SS.
-- A top with the bank copies drawn over their pins in the IR solve.
 
 Notes
 -----
@@ -700,9 +737,10 @@ cycles:
 - ``idle``: from the 250th of the testbench's 2500 idle cycles (cycles 1152 to
   3152), so that the last transfer has long drained.
 
-The place-and-route tool then links both netlists from the TT NLDM libraries
-of all three thresholds (AO, INVBUF, OA, SIMPLE and SEQ at 0.7 V and 25 C) and
-the macros' own Liberty views, reads the top's SPEF and the bank's SPEF once
+The place-and-route tool then links both netlists, with the kit's LEF views
+and without the bank's, from the TT NLDM libraries of all three thresholds
+(AO, INVBUF, OA, SIMPLE and SEQ at 0.7 V and 25 C) and the macros' own Liberty
+views, reads the top's SPEF and the bank's SPEF once
 for each copy under its path, and the functional constraints with propagated
 clocks. It then reads the dump and reports power by group
 (``tests/power.tcl``). The check fails unless eight bank copies are found,
@@ -721,14 +759,23 @@ IR drop
 place-and-route tool (``tests/ir_drop.tcl``), at 1.25 times full-load power,
 in two sessions that run side by side:
 
-- The top's final layout, fed from bumps on a 50 um grid over the die, VDD at
-  multiples of 50 um from the die origin (60 bumps) and VSS offset by 25 um
-  in both directions (54 bumps). Each bump is a 10 um square source at the
-  top layer. Every top cell draws its own power, and each bank copy the sum of
-  its cells and macros, at its supply pins.
+- The top's final layout with every bank copy laid into it, fed from bumps
+  on a 50 um grid over the die, VDD at multiples of 50 um from the die origin
+  (60 bumps) and VSS offset by 25 um in both directions (54 bumps). Each bump
+  is a 10 um square source at the top layer.
 - The bank's final layout once for each copy, with that copy's cell and macro
   powers, fed at its supply pins, the M5 straps, by sources every 2.7 um
   along them.
+
+A bank copy enters the top's grid where the top's M6 straps land on the
+copy's M5 straps, and it draws its current through its own grid below them.
+The top's session therefore reads the bank's supply wires, vias and cells out
+of the bank's final DEF (``tests/ir_grid.tcl``) and places them in the top's
+database at each copy's position and orientation, for the analysis only.
+Every bank cell draws its own copy's power there, and the copy's supply pins
+are disconnected. Probes that draw nothing are laid on the copies' M5 straps,
+one on every piece of at most 2.7 um (720 a rail in each copy), and give the
+top's drop along the straps.
 
 Every standard cell draws its own power in the ``workload`` window, which
 ``make power`` writes for each instance, times 1.25. The check refuses these
@@ -741,15 +788,51 @@ must be newer than every RTL file. The platform gives M8 and M9 no
 resistance, which stops the solver, so they get 8.4e-3 and 8.9e-3 with
 ``set_layer_rc``.
 
-The drops of the two levels add. The top's drop at its own cells and at
-every bank's supply pins, and each copy's own drop from its pins to its
-cells, may each be at most 1.2% of 0.7 V at the workload's power, which is
-1.5% at 1.25 times. For every bank cell the copy's drop at the cell plus the
-top's worst drop at that copy's pins must be at most 3% at 1.25 times. The
-drop is linear in the currents, so one solve at 1.25 times serves both. The
-solver must report the total power that was given for every run, to within
-0.1% or the last digit it prints, so that no cell falls back to a default
-activity, and the worst drop in each voltage file must match its report.
+The sessions read no Liberty view. PDNSim adds the power that timing finds
+for a cell with a view to the power given for it, so every cell would draw
+its default activity on top of its measured power (on a lone inverter, 15
+times the current given). A library that holds only the kit's units lets the
+platform's resistances be read as it states them, and a session stops if any
+cell view is loaded.
+
+The drops of the two levels add, and the figures are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Figure
+     - Where
+     - Limit
+   * - top
+     - the top's own cells and the probes on every copy's straps, in the
+       top's solve
+     - 1.2% of 0.7 V at the workload's power
+   * - bank
+     - every cell of each copy in the bank's own solve
+     - the same
+   * - sum
+     - for every bank cell, its drop in the bank's solve plus the worst
+       probe on the strap pieces within it, or on the nearest piece of its
+       rail
+     - 3% at 1.25 times
+   * - joint
+     - every bank cell in the top's solve, both levels solved together
+     - 3% at 1.25 times
+
+The drop is linear in the currents, so one solve at 1.25 times serves all of
+them. The sum takes the bank's straps as ideal sources in the bank's solve
+and the bank's own grid as a path for the top's current in the top's solve,
+so it lies a little above the joint figure.
+
+The check fails where a bank copy is drawn at its own supply pins. PDNSim
+draws a block's whole current at one node, tied to every shape of its pins
+at 1 mOhm, and the solver of the first two-level top did the same. A copy
+laid into the top's solve must hold every instance of the bank's own solve
+and all its probes. The solver must report the total power that was given
+for every run, to within 0.1% or the last digit it prints, and the worst drop
+in each voltage file must match its report.
+
 ``tests/ir_drop.py`` then draws a map of each rail over the whole die
 (``build/checks/ir/vdd.png`` and ``vss.png``) with KLayout's Python module.
 Each 1 um bin takes the colour of the worst pin in it: the top's drop for a
@@ -757,13 +840,6 @@ top cell, and the sum for a bank cell placed through its copy's position and
 orientation. The steps are 0.3% up to the limit of 3%, and one above. Macros
 are filled with the drop at their supply pin, bumps are drawn as squares, and
 the worst pin is boxed.
-
-The check also fails where the solver draws a bank copy at a single node. On
-the first two-level top it did so for every copy, at one M1 node each, and
-the drop there is a point load's rather than that of a load spread over the
-copy's M5 pins. The top's figures at the bank pins, and so the sums, do not
-stand until the copies are drawn over their pins, for example from a layout
-with both levels' grids merged.
 
 Testbench
 ---------

@@ -35,8 +35,10 @@ if ! grep -qE '^unannotated +0$' "$(dirname "$instances")/workload.annotation.tx
   echo "ir FAIL: the instance powers in $instances do not all come from the dump"
   exit 1
 fi
-if ! python3 tests/ir_drop.py inputs --def "$def" --bank-def "$bank_def" --instances "$instances" --duty "$duty" \
-    --scale 1.25 --supply 0.7 --pitch "$pitch" --vss-offset 25 --bump-size 10 --out "$out" > "$out/inputs.log" 2>&1; then
+read -r -a at_pins <<< "${IR_AT_PINS:-}"
+if ! python3 tests/ir_drop.py inputs --def "$def" --bank-def "$bank_def" --bank-lef "$BANK_LEF" --lef $LEF_FILES \
+    --instances "$instances" --duty "$duty" --at-pins "${at_pins[@]}" --scale 1.25 --supply 0.7 --pitch "$pitch" \
+    --vss-offset 25 --bump-size 10 --out "$out" > "$out/inputs.log" 2>&1; then
   tail -n 5 "$out/inputs.log"
   echo "ir FAIL: no sources or instance powers, see $out/inputs.log"
   exit 1
@@ -44,11 +46,26 @@ fi
 cat "$out/inputs.log"
 
 # ANALYSIS
-# The top and the eight bank copies are solved side by side.
+# The bank's supply wires and cells are read out of its layout first, to be
+# laid into each copy in the top's solve. The top and the eight bank copies
+# are then solved side by side.
 start=$(date +%s)
+if ! IR_DEF="$bank_def" IR_GRID="$out/bank/grid.txt" LEF_FILES="$LEF_FILES" \
+    timeout 600 "${OPENROAD_EXE:-openroad}" -threads 1 -exit tests/ir_grid.tcl > "$out/bank/grid.log" 2>&1 \
+    || ! grep -q '^IR GRID DONE' "$out/bank/grid.log"; then
+  grep -m 5 -E 'ERROR|Error' "$out/bank/grid.log"
+  echo "ir FAIL: the bank's grid was not read, see $out/bank/grid.log"
+  exit 1
+fi
 bank_runs=$(ls "$out"/bank/copy*.powers.csv | sed -E 's|.*/(copy[0-9]+)\.powers\.csv|\1:&|')
-IR_DEF="$def" IR_RUNS="top:$out/top.powers.csv" IR_SUPPLY=0.7 IR_OUT="$out" LEF_FILES="$LEF_FILES $BANK_LEF" \
-  timeout 1200 "${OPENROAD_EXE:-openroad}" -threads 2 -exit tests/ir_drop.tcl > "$out/ir.log" 2>&1 &
+stitch=()
+top_lefs="$LEF_FILES $BANK_LEF"
+if [ -s "$out/top.copies.csv" ]; then
+  stitch=(IR_COPIES="$out/top.copies.csv" IR_BANK_GRID="$out/bank/grid.txt" IR_PROBES="$out/top.probes.csv")
+  top_lefs="$top_lefs $out/probes.lef"
+fi
+env IR_DEF="$def" IR_RUNS="top:$out/top.powers.csv" IR_SUPPLY=0.7 IR_OUT="$out" "${stitch[@]}" LEF_FILES="$top_lefs" \
+  timeout 2400 "${OPENROAD_EXE:-openroad}" -threads 2 -exit tests/ir_drop.tcl > "$out/ir.log" 2>&1 &
 top_pid=$!
 IR_DEF="$bank_def" IR_RUNS="$bank_runs" IR_SUPPLY=0.7 IR_OUT="$out/bank" \
   timeout 1200 "${OPENROAD_EXE:-openroad}" -threads 2 -exit tests/ir_drop.tcl > "$out/bank/ir.log" 2>&1

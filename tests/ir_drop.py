@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import math
 import re
 import sys
 from pathlib import Path
@@ -72,7 +73,7 @@ def placed_components(def_path, pattern):
         for line in file:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = float(line.split()[3])
-            match = re.match(r"\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", line)
+            match = re.match(r"\s*- (\S+) (\S+) (?:\+ SOURCE \w+ )?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", line)
             if match and re.fullmatch(pattern, match.group(2)):
                 name, master, x, y, orient = match.groups()
                 found.append((name, master, int(x) / units, int(y) / units, orient))
@@ -81,8 +82,8 @@ def placed_components(def_path, pattern):
     return found
 
 
-def pin_sources(def_path, net, volts, step):
-    """Source points along the supply pins of a block's layout, every step um."""
+def def_pin_rects(def_path, net):
+    """[(layer, x1, y1, x2, y2)] of a supply pin of a block's layout, in um."""
     units = 1000.0
     rects = []
     inside = False
@@ -90,29 +91,122 @@ def pin_sources(def_path, net, volts, step):
         for line in file:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = float(line.split()[3])
-            if re.match(r"\s*- \S+ \+ NET (\S+)", line):
-                inside = re.match(r"\s*- \S+ \+ NET (\S+)", line).group(1) == net
+            match = re.match(r"\s*- \S+ \+ NET (\S+)", line)
+            if match:
+                inside = match.group(1) == net
                 continue
-            match = re.match(r"\s*\+ LAYER \w+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            match = re.match(r"\s*\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
             if inside and match:
-                rects.append([int(value) / units for value in match.groups()])
-            match = re.match(r"\s*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", line)
+                rects.append((match.group(1), *[int(value) / units for value in match.groups()[1:]]))
+            match = re.match(r"\s*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", line)
             if inside and match:
+                if match.group(3) != "N":
+                    fail(f"pin {net} of {def_path} is placed {match.group(3)}, only N is read")
                 x, y = int(match.group(1)) / units, int(match.group(2)) / units
-                points = []
-                for x1, y1, x2, y2 in rects:
-                    long_x = (x2 - x1) > (y2 - y1)
-                    length = max(x2 - x1, y2 - y1)
-                    for index in range(int(length / step) + 1):
-                        along = min(index * step, length)
-                        if long_x:
-                            points.append((x + x1 + along, y + (y1 + y2) / 2))
-                        else:
-                            points.append((x + (x1 + x2) / 2, y + y1 + along))
-                return [f"{px:.3f},{py:.3f},0.500,{volts}" for px, py in points]
+                return [(layer, x + x1, y + y1, x + x2, y + y2) for layer, x1, y1, x2, y2 in rects]
             if line.startswith("END PINS"):
                 break
     fail(f"no supply pin of {net} in {def_path}")
+
+
+def lef_pin_rects(lef_path, macro, pin):
+    """[(layer, x1, y1, x2, y2)] of one pin of a LEF macro, in um."""
+    rects = []
+    master = name = layer = None
+    with open(lef_path) as file:
+        for line in file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                master = words[1]
+            elif words[0] == "PIN" and master == macro:
+                name = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+            elif words[0] == "LAYER" and name == pin:
+                layer = words[1]
+            elif words[0] == "RECT" and name == pin and master == macro:
+                rects.append((layer, *[float(value) for value in words[-5:-1]]))
+    if not rects:
+        fail(f"no shapes of pin {pin} of {macro} in {lef_path}")
+    return rects
+
+
+def pin_sources(rects, volts, step):
+    """Source points along a block's supply pins, every step um."""
+    points = []
+    for _, x1, y1, x2, y2 in rects:
+        long_x = (x2 - x1) > (y2 - y1)
+        length = max(x2 - x1, y2 - y1)
+        for index in range(int(length / step) + 1):
+            along = min(index * step, length)
+            if long_x:
+                points.append((x1 + along, (y1 + y2) / 2))
+            else:
+                points.append(((x1 + x2) / 2, y1 + along))
+    return [f"{px:.3f},{py:.3f},0.500,{volts}" for px, py in points]
+
+
+def strap_pieces(rects, step):
+    """[(layer, x1, y1, x2, y2)] of pieces at most step um long along every strap."""
+    pieces = []
+    for layer, x1, y1, x2, y2 in sorted(rects, key=lambda rect: rect[1:]):
+        along_y = (y2 - y1) >= (x2 - x1)
+        low, high = (y1, y2) if along_y else (x1, x2)
+        length = min(step, high - low)
+        count = max(1, math.ceil((high - low) / step - 1e-6))
+        for index in range(count):
+            start = min(low + index * step, high - length)
+            if along_y:
+                pieces.append((layer, x1, start, x2, start + length))
+            else:
+                pieces.append((layer, start, y1, start + length, y2))
+    return pieces
+
+
+def lef_sizes(lefs):
+    sizes = {}
+    for lef in lefs:
+        master = None
+        for line in open(lef):
+            match = re.match(r"MACRO (\S+)", line)
+            if match:
+                master = match.group(1)
+            match = re.match(r"\s*SIZE ([\d.]+) BY ([\d.]+)", line)
+            if match and master:
+                sizes[master] = (float(match.group(1)), float(match.group(2)))
+    return sizes
+
+
+def component_boxes(def_path, sizes):
+    """{instance: (x1, y1, x2, y2)} of every component of a layout, in um."""
+    boxes = {}
+    for name, master, x, y, orient in placed_components(def_path, r".+"):
+        if master not in sizes:
+            fail(f"no LEF size of {master}, the master of {name} in {def_path}")
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes[plain(name)] = (x, y, x + width, y + height)
+    return boxes
+
+
+def feeding_pieces(boxes, pieces):
+    """{instance: [piece index]}: the pieces whose middle lies in the instance,
+    or else the one nearest to its middle."""
+    import numpy
+
+    middles = numpy.array([((x1 + x2) / 2, (y1 + y2) / 2) for _, x1, y1, x2, y2 in pieces])
+    feeds = {}
+    for name, (x1, y1, x2, y2) in boxes.items():
+        inside = numpy.nonzero((middles[:, 0] >= x1) & (middles[:, 0] <= x2)
+                               & (middles[:, 1] >= y1) & (middles[:, 1] <= y2))[0]
+        if len(inside) == 0:
+            distance = numpy.hypot(middles[:, 0] - (x1 + x2) / 2, middles[:, 1] - (y1 + y2) / 2)
+            inside = [int(numpy.argmin(distance))]
+        feeds[name] = [int(index) for index in inside]
+    return feeds
 
 
 def bump_sources(die, pitch, offset, size, volts):
@@ -129,9 +223,73 @@ def bump_sources(die, pitch, offset, size, volts):
 
 
 # INPUTS: SOURCES AND INSTANCE POWERS
-# The top takes each bank copy as one lump at its supply pins, of all its
-# cells and macros. Each copy is then solved in the bank's own layout, fed at
+# The top's solve takes each bank copy's grid and cells into its own, placed
+# as the copy is, so the copy's current enters the top's grid where the top's
+# M6 straps land on the copy's M5 straps. Probes that draw nothing, on short
+# pieces of those straps, give the top's drop along them, and every bank
+# instance reads it at the pieces that lie within it, or else at the nearest
+# piece of its net. Each copy is then solved in the bank's own layout, fed at
 # its pins.
+def bank_probes(args, copies, out):
+    """Writes the probe masters, their placement and the pieces that feed
+    each bank instance."""
+    lef_rects = {}
+    pieces = {}
+    for net in ("VDD", "VSS"):
+        lef_rects[net] = lef_pin_rects(args.bank_lef, args.block, net)
+        layout_rects = def_pin_rects(args.bank_def, net)
+        if sorted(lef_rects[net]) != sorted((layer, *[round(value, 3) for value in rect])
+                                            for layer, *rect in layout_rects):
+            fail(f"the {net} pin of {args.bank_lef} is not that of {args.bank_def}")
+        pieces[net] = strap_pieces(lef_rects[net], args.pin_step)
+
+    sizes = lef_sizes(args.lef + [args.bank_lef])
+    if args.block not in sizes or sizes[args.block] != tuple(die_area(args.bank_def)[2:]):
+        fail(f"the outline of {args.block} in {args.bank_lef} is not the die of {args.bank_def}")
+    boxes = component_boxes(args.bank_def, sizes)
+    with open(out / "bank" / "feeds.csv", "w") as file:
+        file.write("instance,net,pieces\n")
+        for net in pieces:
+            for name, indexes in feeding_pieces(boxes, pieces[net]).items():
+                file.write(f"{name},{net},{' '.join(str(index) for index in indexes)}\n")
+
+    masters = {}
+    for net, entries in pieces.items():
+        for layer, x1, y1, x2, y2 in entries:
+            size = (net, layer, round(x2 - x1, 3), round(y2 - y1, 3))
+            masters.setdefault(size, f"ir_probe_{net.lower()}_{len(masters)}")
+    with open(out / "probes.lef", "w") as file:
+        file.write('VERSION 5.8 ;\nBUSBITCHARS "[]" ;\nDIVIDERCHAR "/" ;\n\n')
+        for (net, layer, width, height), master in masters.items():
+            use = "POWER" if net == "VDD" else "GROUND"
+            file.write(f"MACRO {master}\n  CLASS CORE ;\n  ORIGIN 0 0 ;\n  SIZE {width:.3f} BY {height:.3f} ;\n"
+                       f"  PIN {net}\n    DIRECTION INOUT ;\n    USE {use} ;\n    PORT\n      LAYER {layer} ;\n"
+                       f"        RECT 0 0 {width:.3f} {height:.3f} ;\n    END\n  END {net}\nEND {master}\n\n")
+        file.write("END LIBRARY\n")
+
+    size = die_area(args.bank_def)[2:]
+    placements = {plain(name): (x, y, orient) for name, _, x, y, orient
+                  in placed_components(args.def_file, re.escape(args.block))}
+    with open(out / "top.probes.csv", "w") as file:
+        file.write("probe,master,copy,net,piece,x,y\n")
+        for index, copy in copies.items():
+            x, y, orient = placements[copy]
+            if orient not in ("N", "FS"):
+                fail(f"{copy} is placed {orient}, only N and FS are read")
+            place = transform(orient, size, x, y)
+            for net in pieces:
+                for piece, (layer, x1, y1, x2, y2) in enumerate(pieces[net]):
+                    corners = [place(x1, y1), place(x2, y2)]
+                    low_x = min(corner[0] for corner in corners)
+                    low_y = min(corner[1] for corner in corners)
+                    master = masters[(net, layer, round(x2 - x1, 3), round(y2 - y1, 3))]
+                    file.write(f"ir_probe_{index}_{net.lower()}_{piece},{master},{escaped(copy)},{net},{piece},"
+                               f"{low_x:.3f},{low_y:.3f}\n")
+    for net, entries in pieces.items():
+        print(f"{net} probes of each bank copy: {len(entries)} pieces of at most {args.pin_step:g} um "
+              f"on its {len(lef_rects[net])} straps")
+
+
 def inputs(args):
     out = Path(args.out)
     (out / "bank").mkdir(parents=True, exist_ok=True)
@@ -139,6 +297,9 @@ def inputs(args):
     copies = {plain(name): name for name, *_ in placed_components(args.def_file, re.escape(args.block))}
     if len(copies) != args.copies:
         fail(f"{len(copies)} copies of {args.block} in {args.def_file}, not {args.copies}")
+    at_pins = set(plain(name) for name in args.at_pins)
+    if at_pins - set(copies):
+        fail(f"no copy {', '.join(sorted(at_pins - set(copies)))} of {args.block} in {args.def_file}")
 
     for net, offset, volts in (("vdd", 0.0, args.supply), ("vss", args.vss_offset, 0.0)):
         bumps = bump_sources(die, args.pitch, offset, args.bump_size, volts)
@@ -147,7 +308,7 @@ def inputs(args):
         (out / f"{net}.vsrc").write_text("\n".join(bumps) + "\n")
         print(f"{net.upper()} bumps: {len(bumps)} on a {args.pitch:g} um grid, offset {offset:g} um")
         if args.copies:
-            points = pin_sources(args.bank_def, net.upper(), volts, args.pin_step)
+            points = pin_sources(def_pin_rects(args.bank_def, net.upper()), volts, args.pin_step)
             (out / "bank" / f"{net}.vsrc").write_text("\n".join(points) + "\n")
             print(f"{net.upper()} sources of the bank: {len(points)} along its supply pins, every {args.pin_step:g} um")
 
@@ -193,7 +354,17 @@ def inputs(args):
         fail(f"enable duty given for macros not in the layout: {', '.join(sorted(duties))}")
     if len(macros) != args.macros:
         fail(f"{len(macros)} macros in the instance powers, not {args.macros}")
+    for copy, entries in copy_rows.items():
+        if not entries:
+            fail(f"no cell of {copy} draws power")
 
+    stitched = {index: copy for index, copy in enumerate(sorted(copies)) if copy not in at_pins}
+    if stitched:
+        bank_probes(args, stitched, out)
+        with open(out / "top.copies.csv", "w") as file:
+            file.write("index,copy\n")
+            for index, copy in stitched.items():
+                file.write(f"{index},{copies[copy]}\n")
     totals = {}
     with open(out / "top.powers.csv", "w") as target:
         target.write("instance,watts\n")
@@ -201,9 +372,12 @@ def inputs(args):
             target.write(f"{escaped(name)},{watts:.6e}\n")
         for index, (copy, entries) in enumerate(sorted(copy_rows.items())):
             copy_watts = sum(watts for _, watts, _ in entries)
-            if not entries:
-                fail(f"no cell of {copy} draws power")
-            target.write(f"{copies[copy]},{copy_watts:.6e}\n")
+            for local, watts, _ in entries:
+                if copy not in at_pins:
+                    target.write(f"ir_bank{index}_{escaped(local)},{watts:.6e}\n")
+            if copy in at_pins:
+                # The solver's own model of a block, kept for the bad case
+                target.write(f"{copies[copy]},{copy_watts:.6e}\n")
             with open(out / "bank" / f"copy{index}.powers.csv", "w") as bank:
                 bank.write("instance,watts\n")
                 for local, watts, _ in entries:
@@ -225,7 +399,8 @@ def inputs(args):
           f"total: {totals['top'][1] * 1e3:.2f} mW at {args.scale:g} times full load")
     for run, (name, watts) in sorted(totals.items()):
         if run != "top":
-            print(f"  {run} ({name}): {watts * 1e3:.2f} mW")
+            where = "at its own supply pins" if name in at_pins else "its cells and grid in the top's solve"
+            print(f"  {run} ({name}): {watts * 1e3:.2f} mW, {where}")
 
 
 # MAPS
@@ -404,6 +579,18 @@ def maps(args):
     copies = {plain(name): (transform(orient, bank_size, x, y), orient)
               for name, master, x, y, orient in placed_components(args.def_file, re.escape(args.block))}
     runs = {run: plain(name) for run, (name, _) in totals.items() if run != "top"}
+    probes = {}
+    if (out / "top.probes.csv").exists():
+        for row in csv.DictReader(open(out / "top.probes.csv")):
+            probes[row["probe"]] = (plain(row["copy"]), row["net"], int(row["piece"]))
+    stitched = {}
+    if (out / "top.copies.csv").exists():
+        for row in csv.DictReader(open(out / "top.copies.csv")):
+            stitched[f"ir_bank{row['index']}_"] = plain(row["copy"])
+    feeds = {}
+    if (out / "bank" / "feeds.csv").exists():
+        for row in csv.DictReader(open(out / "bank" / "feeds.csv")):
+            feeds[(row["instance"], row["net"])] = [int(piece) for piece in row["pieces"].split()]
     top_reports = tool_reports(args.log)
     bank_reports = tool_reports(args.bank_log) if runs else {}
     top_macros = macro_boxes(args.def_file, args.lef)
@@ -416,32 +603,76 @@ def maps(args):
         rail = net.lower()
 
         # TOP LEVEL
-        rows = rows_top = read_voltages(out / f"top.{rail}.voltage.csv", args.supply, net)
+        # The top's solve holds its own cells, the probes on the bank straps
+        # and the stitched bank cells, whose drop is that of both levels
+        # solved together.
+        rows = read_voltages(out / f"top.{rail}.voltage.csv", args.supply, net)
         checked_run(top_reports, "top", net, totals["top"][1], rows, args.log)
         cells = {}
         macro_drop = {}
+        probe_drop = {}
         pin_drop = {}
-        pin_nodes = {}
+        together = {}
+        together_count = {}
+        rows_top = []
         for name, x, y, drop in rows:
+            if name in probes:
+                copy, _, piece = probes[name]
+                probe_drop[(copy, piece)] = drop
+                rows_top.append((name, x, y, drop))
+                continue
+            if name.startswith("ir_bank"):
+                copy = stitched.get(name[:name.index("_", 7) + 1])
+                if copy is None:
+                    fail(f"{net}: {name} belongs to no stitched copy")
+                together_count[copy] = together_count.get(copy, 0) + 1
+                if drop > together.get(copy, (-1.0,))[0]:
+                    together[copy] = (drop, f"{copy}/{name[name.index('_', 7) + 1:]}", x, y)
+                continue
             if name in copies:
                 pin_drop[name] = max(drop, pin_drop.get(name, 0.0))
-                pin_nodes[name] = pin_nodes.get(name, 0) + 1
+                rows_top.append((name, x, y, drop))
                 continue
+            rows_top.append((name, x, y, drop))
             key = (int(x), int(y))
             cells[key] = max(drop, cells.get(key, -1.0))
             macro_drop[name] = max(drop, macro_drop.get(name, 0.0))
-        if len(pin_drop) != len(copies):
-            fail(f"{net}: voltages at the pins of {len(pin_drop)} of {len(copies)} bank copies")
-        # A copy drawn at one node is a point load, not a load spread over its
-        # supply pins, and its pin drop is then far too high to stand.
-        lumped = sorted(name for name, count in pin_nodes.items() if count < 2)
-        if lumped:
-            failed.append(f"{net} {len(lumped)} bank copies drawn at a single node by the solver")
-        top_worst = max(((drop, name, x, y) for name, x, y, drop in rows), key=lambda row: row[0])
+
+        # HOW EACH COPY IS DRAWN
+        # A copy drawn at its own supply pins takes its whole current at one
+        # node of the solver, tied to all its straps at once. A stitched copy
+        # must hold every instance of the bank's own solve, and all its probes.
+        bank_cells = {}
+        for run, copy in runs.items():
+            with open(out / "bank" / f"{run}.{rail}.voltage.csv") as file:
+                bank_cells[copy] = sum(1 for _ in file) - 1
+        for copy in sorted(copies):
+            if copy in pin_drop:
+                continue
+            if copy not in stitched.values():
+                fail(f"{net}: {copy} draws no current in the top's solve")
+            if together_count.get(copy, 0) != bank_cells[copy]:
+                fail(f"{net}: {together_count.get(copy, 0)} of the {bank_cells[copy]} cells of {copy} "
+                     f"are in the top's solve")
+            drops = [drop for (probe_copy, _), drop in probe_drop.items() if probe_copy == copy]
+            expected = sum(1 for probe_copy, probe_net, _ in probes.values() if probe_copy == copy and probe_net == net)
+            if len(drops) != expected:
+                fail(f"{net}: {len(drops)} of the {expected} probes of {copy} are in the top's solve")
+            print(f"{net} straps of {copy}: {len(drops)} probes, drop {100.0 * min(drops) / scale / args.supply:.2f} "
+                  f"to {100.0 * max(drops) / scale / args.supply:.2f}% at the workload's power; its cells solved "
+                  f"with the top {100.0 * together[copy][0] / args.supply:.2f}% at {scale:g} times")
+        if pin_drop:
+            failed.append(f"{net} {len(pin_drop)} bank copies drawn at a single node by the solver")
+        top_worst = max(((drop, name, x, y) for name, x, y, drop in rows_top), key=lambda row: row[0])
+        if top_worst[1] in probes:
+            copy, _, piece = probes[top_worst[1]]
+            top_worst = (top_worst[0], f"{copy} strap piece {piece}") + top_worst[2:]
         macro_boxes_drawn = [(box, 100.0 * macro_drop[name] / args.supply) for name, box in top_macros
                              if name in macro_drop]
 
         # BANK LEVEL AND SUM
+        # A bank cell adds its copy's own drop to the top's drop at the strap
+        # pieces that feed it.
         bank_worst = None
         sum_worst = (top_worst[0],) + top_worst[1:]
         for run, copy in sorted(runs.items()):
@@ -452,7 +683,13 @@ def maps(args):
             for name, x, y, drop in rows:
                 if bank_worst is None or drop > bank_worst[0]:
                     bank_worst = (drop, f"{copy}/{name}", x, y)
-                total = drop + pin_drop[copy]
+                if copy in pin_drop:
+                    above = pin_drop[copy]
+                elif (name, net) in feeds:
+                    above = max(probe_drop[(copy, piece)] for piece in feeds[(name, net)])
+                else:
+                    fail(f"{net}: {name} of the bank's solve is fed by no strap piece")
+                total = drop + above
                 die_x, die_y = place(x, y)
                 key = (int(die_x), int(die_y))
                 cells[key] = max(total, cells.get(key, -1.0))
@@ -470,11 +707,12 @@ def maps(args):
         # Each level's own share is judged at the workload's power, and the
         # sum at 1.25 times that power. The drop is linear in the currents.
         top_share = 100.0 * top_worst[0] / scale / args.supply
-        pins_share = 100.0 * max(pin_drop.values(), default=0.0) / scale / args.supply
+        straps = max(list(probe_drop.values()) + list(pin_drop.values()), default=0.0)
+        straps_share = 100.0 * straps / scale / args.supply
         sum_percent = 100.0 * sum_worst[0] / args.supply
-        own = max((drop for name, x, y, drop in rows_top if name not in copies), default=0.0)
-        line = (f"{net}: top {top_share:.2f}% at its own cells and bank pins ({top_worst[1]}), "
-                f"own cells {100.0 * own / scale / args.supply:.2f}%, bank pins {pins_share:.2f}%")
+        own = max((drop for name, x, y, drop in rows_top if name not in copies and name not in probes), default=0.0)
+        line = (f"{net}: top {top_share:.2f}% at its own cells and bank straps ({top_worst[1]}), "
+                f"own cells {100.0 * own / scale / args.supply:.2f}%, bank straps {straps_share:.2f}%")
         checks = [("top", top_share, args.level_limit)]
         if bank_worst is not None:
             bank_share = 100.0 * bank_worst[0] / scale / args.supply
@@ -483,13 +721,18 @@ def maps(args):
         line += (f", all at the workload's power; sum {sum_worst[0] * 1e3:.2f} mV ({sum_percent:.2f}%) "
                  f"at {scale:g} times, at ({sum_worst[2]:.2f}, {sum_worst[3]:.2f}) um, {sum_worst[1]}")
         checks.append(("sum", sum_percent, args.limit))
+        if together:
+            joint = max(together.values())
+            joint_percent = 100.0 * joint[0] / args.supply
+            line += f"; bank cells solved with the top {joint_percent:.2f}% at {scale:g} times, {joint[1]}"
+            checks.append(("joint", joint_percent, args.limit))
         print(line)
         lines.append(line)
         for name, value, limit in checks:
             if value > limit:
                 failed.append(f"{net} {name} {value:.2f}% over {limit:g}%")
         figures.append(f"{net} top {top_share:.2f}%" + (f", bank {bank_share:.2f}%" if bank_worst else "")
-                       + f", sum {sum_percent:.2f}%")
+                       + f", sum {sum_percent:.2f}%" + (f", joint {joint_percent:.2f}%" if together else ""))
 
         vsrc = (out / f"{rail}.vsrc").read_text().split()
         bumps = [tuple(float(value) for value in line.split(",")[:2]) for line in vsrc]
@@ -521,6 +764,9 @@ def main():
     command.add_argument("--bump-size", type=float, default=10.0)
     command.add_argument("--pin-step", type=float, default=2.7)
     command.add_argument("--bank-def")
+    command.add_argument("--bank-lef")
+    command.add_argument("--lef", nargs="+", default=[])
+    command.add_argument("--at-pins", nargs="*", default=[])
     command.add_argument("--block", default="bank")
     command.add_argument("--copies", type=int, default=8)
     command.add_argument("--macros", type=int, default=28)
