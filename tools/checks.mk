@@ -74,8 +74,8 @@ FOUR_STATE_NETLIST = -nospecify
 # POWER AND IR DROP
 # The flat final netlist runs the testbench in the simulator for activity, and
 # the place-and-route tool reports power at TT on it with both levels'
-# parasitics. It then solves the top's grid with each bank copy as one load
-# at its pins, and the bank's grid once for each copy, for IR drop.
+# parasitics. It then solves the top's grid with each bank copy's grid and
+# cells laid into it, and the bank's grid once for each copy, for IR drop.
 POWER_DIR ?= $(CHECKS_BUILD)/power
 IR_DIR ?= $(CHECKS_BUILD)/ir
 POWER_NETLISTS ?= $(TOP_LEVEL_BUILD)/final.v $(BANK_LEVEL_BUILD)/final.v
@@ -91,17 +91,21 @@ POWER_LIBS = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_TT_nldm_211120.lib.g
 IR_DUTY ?= $(CHECKS_BUILD)/idle_enables/logs/workload.log
 POWER_SCOPE ?= power_harness/tb/dut
 IR_BUMP_PITCH ?= 50
+# Bank copies drawn at their own supply pins, as the solver draws a block,
+# which the check must refuse. Only the bad case names any.
+IR_AT_PINS ?=
 
 .PHONY: power ir
 power:
-	@VERILATE="$(VERILATE)" OPENROAD_EXE=$(PNR_EXE) LIB_FILES="$(POWER_LIBS)" POWER_SCOPE=$(POWER_SCOPE) \
+	@VERILATE="$(VERILATE)" OPENROAD_EXE=$(PNR_EXE) LEF_FILES="$(POWER_LEFS)" LIB_FILES="$(POWER_LIBS)" POWER_SCOPE=$(POWER_SCOPE) \
 	  POWER_NETLISTS="$(POWER_NETLISTS)" POWER_TOP=windlass POWER_BLOCK=bank POWER_COPIES=8 \
 	  POWER_SPEF=$(POWER_SPEF) POWER_BLOCK_SPEF=$(POWER_BANK_SPEF) POWER_DEFS="$(POWER_DEF) $(POWER_BANK_DEF)" \
 	  tests/power.sh $(POWER_DIR)
 
 ir:
-	@OPENROAD_EXE=$(PNR_EXE) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(POWER_LEFS)" LIB_FILES="$(POWER_LIBS)" \
+	@OPENROAD_EXE=$(PNR_EXE) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(POWER_LEFS)" \
 	  BANK_LEF=$(BANK_LEVEL_BUILD)/views/bank.lef SRAM_LEFS="$(SRAM_LEFS)" IR_BUMP_PITCH=$(IR_BUMP_PITCH) \
+	  IR_AT_PINS="$(IR_AT_PINS)" \
 	  tests/ir.sh $(IR_DIR) $(POWER_DEF) $(POWER_BANK_DEF) $(POWER_DIR)/workload.instances.csv $(IR_DUTY)
 
 # FLAT TIMING
