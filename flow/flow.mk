@@ -143,8 +143,16 @@ do-cts:
 grt: cts
 	$(call stage,grt,$(WINDLASS_BUILD)/cts.sha256 $(GRT_INPUTS))
 
+# The top routes globally by its own step (windlass/global_route_stage.tcl).
+ifeq ($(FLOW_LEVEL),bank)
+GRT_STEP = do-5_1_grt
+else
+GRT_STEP = run RUN_SCRIPT=$(abspath $(LEVEL_DIR)/global_route_stage.tcl) RUN_LOG_NAME_STEM=5_1_grt
+GRT_INPUTS += $(LEVEL_DIR)/global_route_stage.tcl
+endif
+
 do-grt:
-	$(STOCK_FLOW) do-5_1_grt
+	$(STOCK_FLOW) $(GRT_STEP)
 	$(call stage_report,5_1_grt,grt)
 	cp $(STOCK_REPORTS)/congestion.rpt $(WINDLASS_BUILD)/grt_congestion.rpt
 	$(call picture,$(WINDLASS_BUILD)/grt.def,$(WINDLASS_BUILD)/grt.png,$(WINDLASS_BUILD)/grt_congestion.rpt)

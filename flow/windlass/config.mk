@@ -28,3 +28,9 @@ export BANK_NETLIST
 # The bank's layout is merged into every copy.
 BANK_GDS ?= $(WINDLASS_ROOT)/build/bank/final.gds
 export ADDITIONAL_GDS += $(BANK_GDS)
+
+# ROUTING
+# The global router's overflow at the top fell from 19,232 to 13,696 tracks
+# over rounds 5 to 10 and then by little a round, at three to five minutes
+# each (r35), so it stops after ten and the detailed router takes the rest.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
