@@ -105,7 +105,7 @@ their row.
      - out
      - 5
      - clk
-     - fill id, {0, bank[1:0], miss slot[1:0]}
+     - fill id, {bank[2:0], 0, miss slot}
    * - ``mem_fill_valid``
      - in
      - 1

@@ -32,8 +32,11 @@ if {[llength $edits]} {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
-  global_connect
 }
+# Cells that the flow's scripts created after the grid (test trees, lockup
+# latches) have their supply pins tied here. In r35 with OpenROAD standing
+# in, 2,764 of them were on no net.
+global_connect
 puts "ECO: [llength $edits] edit scripts, [llength [lsort -unique $::eco_nets]] nets rerouted"
 
 # RESULTS

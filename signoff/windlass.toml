@@ -102,6 +102,11 @@ names = ["ahb_trans[0]",
          "west1_data[190]", "west1_data[191]", "west1_data[192]", "west1_data[193]", "west1_data[194]", "west1_data[195]", "west1_data[196]", "west1_data[197]", "west1_data[198]", "west1_data[199]", "west1_data[200]", "west1_data[201]", "west1_data[202]", "west1_data[203]", "west1_data[204]", "west1_data[205]", "west1_data[206]", "west1_data[207]", "west1_data[208]", "west1_data[209]", "west1_data[210]", "west1_data[211]", "west1_data[212]", "west1_data[213]", "west1_data[214]", "west1_data[215]", "west1_data[216]", "west1_data[217]", "west1_data[218]", "west1_data[219]", "west1_data[220]", "west1_data[221]", "west1_data[222]", "west1_data[223]", "west1_data[224]", "west1_data[225]", "west1_data[226]", "west1_data[227]", "west1_data[228]", "west1_data[229]", "west1_data[230]", "west1_data[231]", "west1_data[232]", "west1_data[233]", "west1_data[234]", "west1_data[235]", "west1_data[236]", "west1_data[237]", "west1_data[238]", "west1_data[239]", "west1_data[240]", "west1_data[241]", "west1_data[242]", "west1_data[243]", "west1_data[244]", "west1_data[245]", "west1_data[246]", "west1_data[247]", "west1_data[248]", "west1_data[249]", "west1_data[250]", "west1_data[251]", "west1_data[252]", "west1_data[253]", "west1_data[254]", "west1_data[255]"]
 reason = "request bits 255 to 190 are ignored by the request word's layout, and HTRANS bit 0 only tells SEQ from NONSEQ, which the slave treats alike"
 
+[[allow]]
+what = "unread_input"
+names = ["mem_fill_id[1]"]
+reason = "a fill id is {bank, 0, miss slot}, so bit 1 of every id that the memory port sends is 0 and the host returns it unchanged; the original layout tool kept an input buffer on the port, OpenROAD leaves it unread"
+
 # REGISTERS THAT SYNTHESIS RE-ENCODES
 [[retimed]]
 registers = ["u_memport.*"]
