@@ -1,14 +1,18 @@
 # DESIGN
-# Linked from Liberty alone, so that each block is read as its own netlist
-# and not as its timing view.
+# Linked from the cells' and SRAMs' views alone, so that each block is read
+# as its own netlist and not as its timing view. The linker needs their LEF
+# views as well.
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 foreach netlist $::env(NETLISTS) {
   read_verilog $netlist
 }
-if {![link_design -no_black_boxes $::env(TOP)]} {
-  puts "FAIL: $::env(TOP) does not link, a cell or module has no definition"
+if {[catch {link_design -hier $::env(TOP)} message]} {
+  puts "FAIL: $::env(TOP) does not link: $message"
   exit 1
 }
 
@@ -17,7 +21,9 @@ set name $::env(MODE)_$::env(CORNER)
 set summary [open $out/$name.summary.txt w]
 
 # BLOCK COPIES
-set copies [get_cells -quiet * -filter "ref_name == $::env(BLOCK)"]
+# The hierarchical link gives every copy but the first a module of its own,
+# named after the block and the copy.
+set copies [get_cells -quiet * -filter "is_hierarchical == 1 && ref_name =~ $::env(BLOCK)*"]
 set wanted $::env(BLOCK_COPIES)
 puts $summary "copies [llength $copies] of $::env(BLOCK), $wanted wanted"
 if {[llength $copies] != $wanted} {
