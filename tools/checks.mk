@@ -132,7 +132,7 @@ corner_libs = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.li
 
 .PHONY: flat-timing flat-clocks
 flat-timing flat-clocks:
-	@PNR=$(PNR_EXE) THREADS=2 LIBS_SS="$(call corner_libs,SS)" LIBS_FF="$(call corner_libs,FF)" \
+	@PNR=$(PNR_EXE) THREADS=2 LEF_FILES="$(POWER_LEFS)" LIBS_SS="$(call corner_libs,SS)" LIBS_FF="$(call corner_libs,FF)" \
 	  TOP=$(FLAT_TOP) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) BLOCK=bank BLOCK_COPIES=$(FLAT_COPIES) \
 	  BLOCK_NETLIST=$(FLAT_BANK_NETLIST) BLOCK_SPEF=$(FLAT_BANK_SPEF) SDC_FUNC=$(FLAT_SDC_FUNC) SDC_SHIFT=$(FLAT_SDC_SHIFT) \
 	  tests/flat_timing.sh $@ $(FLAT_DIR)
