@@ -247,7 +247,8 @@ views: top-views bank-views
 	done
 	for level in windlass bank; do for mode in func shift; do \
 	  build=$$( [ $$level = bank ] && echo $(BANK_LEVEL_BUILD) || echo $(TOP_LEVEL_BUILD) ); \
-	  SDC_DB=$$build/stock/results/asap7/$$level/eco/6_final.odb SDC_IN=constraints/$${level}_$$mode.sdc \
+	  SDC_DEF=$$build/final.def SDC_IN=constraints/$${level}_$$mode.sdc \
+	  SDC_LEFS="$(LAYOUT_LEFS) $$( [ $$level = bank ] || echo $(abspath $(BANK_LEVEL_BUILD))/views/bank.lef )" \
 	  SDC_OUT=$(HANDOFF)/$$level/$${level}_$$mode.sdc SDC_LIBS="$(HANDOFF_LIBS_SS)" \
 	  BANK_VIEWS=$$( [ $$level = bank ] || echo $(abspath $(BANK_LEVEL_BUILD))/views ) \
 	    $(PNR_EXE) -no_init -exit flow/mode_sdc.tcl > $(HANDOFF)/$$level/$${level}_$$mode.sdc.log 2>&1 || exit 1; \
