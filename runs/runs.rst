@@ -311,6 +311,36 @@ something.
      - not reached
      - not reached
      - as r32
+   * - r35
+     - as r32
+     - GDS (detailed route stopped after two iterations)
+     - r34's, 233,803 in the final layout with fill
+     - -896.7
+     - -1,654,710
+     - -146.8
+     - 19,324 after ten rounds
+     - 51,777 router violations
+     - as r32
+   * - r36 (bank)
+     - as r31
+     - global route, stopped after 20 rounds
+     - as r31
+     - as r31
+     - as r31
+     - as r31
+     - 6,342 at round 20
+     - not reached
+     - as r31
+   * - r37
+     - as r32
+     - placement, stopped (DPL-0036)
+     - as r32
+     - -789.2 before repair
+     - -638,049
+     -
+     - not reached
+     - not reached
+     - as r32
 
 r01 showed that eight banks are twice the planned size and past what sign-off
 fits on one level, so the bank count went to four (r02). r03 and r04 tried
@@ -351,3 +381,9 @@ ps short and its global route did not end, and the top's tree ended 447 ps
 short, mostly at clock-gate enables that the tree clocks early. The bank of
 record stays r17.
 
+r35 routed r34 with OpenROAD after the tree's wire rules were taken off and
+the top given a global routing step of its own. It is the only routed top on
+the frozen RTL, far from clean: the hand-off and the release come from it,
+not signed off. r36 showed that the bank still does not route globally with
+the stand-in, and r37 that holding the east units to the east strip costs
+far more than it saves, as r21 had found.

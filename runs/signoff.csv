@@ -12,17 +12,17 @@ bank,setup_slack_ns,0.015226
 bank,synth_cells,21883
 bank,timed_endpoints,28521
 bank,wire_length_um,259781
-windlass,bench_atomics_per_kcycle,959
-windlass,cell_area_um2,19146.9
-windlass,core_area_um2,58144.1
-windlass,die_area_um2,60287.5
-windlass,excepted_endpoints,349
+windlass,bench_atomics_per_kcycle,1995
+windlass,cell_area_um2,10499.2
+windlass,core_area_um2,138999
+windlass,die_area_um2,142290
+windlass,excepted_endpoints,393
 windlass,exceptions,19
-windlass,hold_slack_ns,0.007713
+windlass,hold_slack_ns,-0.146761
 windlass,max_delays_ns,3.409
 windlass,period_ns,0.909
-windlass,power_mw,63.0045
-windlass,setup_slack_ns,0.028122
-windlass,synth_cells,96302
-windlass,timed_endpoints,105563
-windlass,wire_length_um,1.35336e+06
+windlass,power_mw,123.691
+windlass,setup_slack_ns,-0.896711
+windlass,synth_cells,34191
+windlass,timed_endpoints,57610
+windlass,wire_length_um,1.95374e+06
