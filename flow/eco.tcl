@@ -35,8 +35,18 @@ if {[llength $edits]} {
 }
 # Cells that the flow's scripts created after the grid (test trees, lockup
 # latches) have their supply pins tied here. In r35 with OpenROAD standing
-# in, 2,764 of them were on no net.
+# in, 2,764 of them were on no net. OpenROAD skips untouchable cells, so
+# they are freed for the connection and marked again after it.
+set untouchable {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend untouchable $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $untouchable { $inst setDoNotTouch 1 }
+puts "ECO: supply pins tied, [llength $untouchable] untouchable cells among them"
 puts "ECO: [llength $edits] edit scripts, [llength [lsort -unique $::eco_nets]] nets rerouted"
 
 # RESULTS

@@ -118,8 +118,8 @@ proc build_tree {port_name} {
 
 build_tree scan_en
 build_tree test_mode
-set_dont_touch [get_cells -quiet {scan_en_tree_* test_mode_tree_*}]
 
 # The buffers are created after the grid, and OpenROAD ties no supply pin of
-# a cell that a script creates.
+# a cell that a script creates, nor of one that is untouchable.
 global_connect
+set_dont_touch [get_cells -quiet {scan_en_tree_* test_mode_tree_*}]
