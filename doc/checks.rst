@@ -369,6 +369,10 @@ top's clock-tree layout of r34, laid out by OpenROAD on the views of r17,
 with the bank of r17. The times are wall times, with the bench's runs four at
 a time, and include building the model (25 to 35 s).
 
+Both ran again on the final netlists of r35 (top) and r17 (bank) and
+passed: 13 runs in 142 s, the idle run with no macro enabled in 2,439 idle
+cycles, in 72 s.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 10 34 34

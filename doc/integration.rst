@@ -4,10 +4,12 @@ Integration notes
 These notes give chip integration what it needs to place and connect
 Windlass-AUE. The block is a hard macro of two levels: the top level
 ``windlass`` holds the log macros, its own logic and eight copies of the
-hardened level ``bank``. Each figure names the run that gave it. The top has
-not yet been routed on the frozen RTL (run r30 stopped in global routing), so
-the top's figures come from the floorplan of r30 or from r28, the last routed
-top, whose RTL predates the freeze. Both are marked.
+hardened level ``bank``. Each figure names the run that gave it. The hand-off
+views come from r35, the only routed top on the frozen RTL, laid out by
+OpenROAD standing in for the layout tool on the bank of r17. r35 is not
+clean and not signed off (section What was run), so its views serve
+integration's planning and not tape-out. Figures marked r28 come from the
+last clean top, whose RTL predates the freeze.
 
 Outline and pins
 ----------------
@@ -141,13 +143,18 @@ Power
   pins are its M8 and M9 mesh. VDD and VSS bumps each lie on a 50 um grid
   over the block, offset by 25 um from each other, and each bump lands on a
   group of three straps of its net on M8 and on M9.
-- Standard-cell power at TT and 25 C on r28 with its bank (``make power``):
-  96.69 mW at full load, 47.17 mW (48.8%) at quarter load and 6.23 mW (6.4%)
-  idle. The macros add 56.67 mW at full load at their Liberty energy.
-- Static IR drop: the bank's own drop is 0.24% of the supply at the
-  workload's power (r28's bank). The top's share has no valid figure yet,
-  because the project's solver draws each bank copy at one node
-  (``signoff/pending``, row ``ir``).
+- Standard-cell power at TT and 25 C on r35 with the bank of r17
+  (``make power``): 100.30 mW at full load, 52.44 mW (52.3%) at quarter load
+  and 11.37 mW (11.3%) idle. The macros add 56.08 mW at full load at their
+  Liberty energy. r35 carries 14,571 hold buffers and a deeper clock tree
+  than r28, which gave 96.69, 47.17 and 6.23 mW.
+- Static IR drop at 1.25 times the workload's power, with each bank copy's
+  grid and cells laid into the top's solve (``make ir`` on r28 with its
+  bank): the top's drop along the banks' M5 straps is 5.10% on VDD and 5.60%
+  on VSS, against 1.2%, and the sum for a bank cell up to 6.53% and 7.16%,
+  against 3%. The bank's own drop is 0.18%. The top's M7 straps over each
+  bank cover only its west half (``signoff/pending``, row ``ir``), so the
+  drop at the block's pins is not yet within the budget.
 
 Scan
 ----
@@ -157,8 +164,8 @@ with ``test_mode`` high. ``test_mode`` holds every clock gate open and
 bypasses the reset synchronizers. Chain k passes through a segment of the
 top's flops and then through segment k mod 4 of bank k div 4. On the
 frozen RTL the chains hold 1,876 or 1,877 flops each, 60,044 in all, and
-shift at 100 MHz (``make scan-shift`` on the top's clock-tree layout of r30
-with the bank of r17). ASAP7's scan flop has only an inverted output, so
+shift at 100 MHz (``make scan-shift`` on the final netlists of r35 and
+r17). ASAP7's scan flop has only an inverted output, so
 data is inverted at every flop along a chain. Each chain starts and ends on
 ``clk`` flops, and where it passes through ``hclk`` flops it does so once,
 behind a lockup latch at each change of clock.
@@ -167,16 +174,23 @@ What was run
 ------------
 
 - The bank level on the frozen RTL went to GDS and its views (r17), and its
-  whole sign-off run is recorded in ``runs/signoff.csv``.
-- The top on the frozen RTL reached the clock tree (r30) and stopped in
-  global routing. Its equivalence with the RTL, the four-state reset check
-  and the scan shift ran on that clock-tree layout with the bank of r17.
-- The layout tool's program on this machine was lost after r30. With
-  OpenROAD standing in, the top on r17's bank reached the clock tree
-  (r34) 447 ps short of the clock at SS, and was not routed.
-- Flat timing, power and IR drop ran only on r28, whose RTL predates the
-  freeze.
-- The hand-off views of the top (its LEF abstract, Liberty and the merged
-  GDS) were not built on the frozen RTL, since the top has no final layout.
-  The bank's LEF, Liberty at SS, TT and FF, and GDS are built by
-  ``make bank-views`` and ``make bank-final``.
+  whole sign-off run gives SIGNOFF PASS (``runs/signoff.csv``).
+- The top on the frozen RTL stopped in global routing with the original
+  layout tool (r30). That tool's program was then lost, and r35 routed the
+  top with OpenROAD: 19,324 tracks of global overflow and 51,777 detailed
+  routing violations remain, and its timing is -896.7 ps at SS in setup and
+  -146.8 ps at FF in hold. Its whole sign-off run gives SIGNOFF FAIL, on
+  slack, slew and load, LVS shorts, the equivalence of the banks' scan
+  inputs, and two items that the flow has since fixed (supply pins of
+  script-made cells, an unread fill id bit).
+- On r35's final netlists with r17's, every testbench run passes (13 runs,
+  the BIST over all 28 macros), no macro is enabled in an idle cycle, and
+  all 32 chains shift. The power figures above are r35's.
+- Flat timing over both levels ran on r35 but is not valid: the bank's
+  extraction did not annotate 19,145 of its drivers in OpenROAD's
+  hierarchical link. The flat figures of r28 stand in the clock table.
+- ``make views`` gathers r35's merged GDS, LEF and Liberty at SS, TT and FF
+  with r17's bank views, each level's netlist and SPEF and the mode
+  constraints into ``build/handoff``.
+- ``make signoff`` from a clean checkout was not run: with OpenROAD standing
+  in it cannot rebuild the bank of record.

@@ -918,7 +918,11 @@ The insertion is reported for each level at the slow corner. The bank's
 view gives 286 to 344 ps inside the bank, so the top's flops cannot come
 much earlier than the bank pins plus that. On run r26 the tree reached the bank
 pins at 249 to 261 ps and the top's flops at a mean of 542 ps, and on the
-global routes the top's flops at a mean of 636 ps.
+global routes the top's flops at a mean of 636 ps. The top as built on the
+frozen RTL (r35, with OpenROAD standing in for the layout tool) has a deeper
+tree: nine buffer levels to the clock gates, with the top's flops at a mean
+of 942 ps (579 to 1,008 ps) at SS, and its clock gates clocked early enough
+that their enables miss by up to 447 ps after the tree.
 
 The 32 scan chains are stitched after the tree. Chain k runs from
 ``scan_in[k]`` through a segment of the top's flops, in clock-leaf order,

@@ -16,19 +16,23 @@ layout flow of both levels and their sign-off configurations.
 
 ![layout](doc/layout.png)
 
-The picture is the top level of run r28 without its wires (RTL of d83d72c,
-before the freeze): the eight bank blocks in red, the north row mirrored,
-the log macros in green at the west end, and the top's cells in grey along
-the spine and the east strip. It is drawn by `flow/picture.tcl` from the
-final DEF. No top layout exists yet on the frozen RTL (below).
+The picture is the top level of run r35 on the frozen RTL, laid out by
+OpenROAD standing in for the layout tool (`runs/r35_top_route_openroad.rst`):
+the eight bank blocks in red, the north row mirrored, the log macros in
+green at the west end, and the top's wiring along the spine and over the
+banks. It is drawn by `flow/picture.tcl` from the final DEF. The route is not
+clean (below).
 
 ## Status
 
-Not signed off. The RTL is frozen at commit d8b6e0d (`runs/runs.rst`): later
-RTL changes need a reason from a report, a review or a failing test. The
-figures below come from the commits and runs named in each row; the records
-are in `runs/`, and `signoff/pending` lists every open item with its figure
-and cause.
+Release 1.0 (tag `v1.0`), not signed off: the bank level passes sign-off,
+the top level fails it, and `make signoff` from a clean checkout was not run
+for the release (below). The figures below come from the runs and commits
+named in each row. The top's layout r35 was made by the flow of commit
+cd64405, and its ECO stage run again with the supply-pin fix of commit
+7307464 for the hand-off. The records are in `runs/`, and `signoff/pending`
+lists every open item with its figure and cause. The RTL is frozen at commit
+d8b6e0d (`runs/runs.rst`).
 
 - Level `bank`: laid out on the frozen RTL to GDS and views (r17, flow of
   284352c), and its whole sign-off run (commit 7fbed99, with `--record`)
@@ -36,49 +40,55 @@ and cause.
   both modes at SS, TT and FF, clocks, equivalence, gate simulation, BIST,
   coverage, mutants, power and IR drop. The bank level is signed off on that
   layout.
-- Level `windlass`: the top on the frozen RTL has no routed layout. r30
-  stopped in global routing, where repair after the first route raised the
-  overflow from 2,137 to 68,201 tracks. The last routed top is r28, on the
-  RTL of d83d72c, with no router marker and sign-off slack of -8.2 ps at SS.
-  No whole sign-off run of the two-level top exists, so the top is open.
+- Level `windlass`: not signed off. The only routed top on the frozen RTL is
+  r35, laid out by OpenROAD standing in for the layout tool on the bank of
+  r17. Its global route kept 19,324 tracks of overflow and its detailed
+  route, stopped after two iterations, 51,777 violations, and its timing is
+  -896.7 ps at SS and -146.8 ps hold at FF (`runs/r35_top_route_openroad.rst`).
+  Its whole sign-off run gives SIGNOFF FAIL (below). The last clean top is
+  r28, on the RTL of d83d72c before the freeze, laid out by the original
+  tool.
 - Layout tool: after r30 the layout tool's program on this machine was
-  emptied by a mistaken shell redirection in a trial script. OpenROAD now
-  stands in for it (`tools/README.rst`), and it does not reproduce the
-  frozen layouts: the bank (r31) ends its clock tree 81 ps short at SS and
-  its global routing did not end in 46 minutes, and the top on r17's bank
-  (r32 to r34) ends its clock tree far short (`runs/`). So `make bank-final`
-  from a clean checkout cannot rebuild r17 here, and `make signoff` fails at
-  the layout (`layout_tool` in `signoff/pending`).
+  emptied by a mistaken shell redirection in a trial script. OpenROAD stands
+  in for it (`tools/README.rst`) and does not reproduce the frozen layouts:
+  the bank does not route globally (r31, r36) and the top's tree and routes
+  end far short (r32 to r35). So `make bank-final` from a clean checkout
+  cannot rebuild r17 here, and `make signoff` from a clean checkout was not
+  run for the release (`layout_tool` in `signoff/pending`).
+- The top's supply grid misses the IR-drop limit over the banks' east halves
+  (`ir` in `signoff/pending`, with its fix).
+- Hand-off: `make views` gathers the 22 files of both levels' final views
+  into `build/handoff` from r35 and r17 (doc/integration.rst). They are the
+  views of a top that is not signed off.
 - CI takes the bank through the clock tree, writes its views there, and
   takes the top through the clock tree on them (see Building).
-- Hand-off: `make views` gathers the final views of both levels into
-  `build/handoff` and fails while a view is missing; with no routed top on
-  the frozen RTL it fails today. No release is marked.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | sign-off verdict, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | whole run, r17, commit 7fbed99 |
-| sign-off verdict, top | SIGNOFF PASS | not run on two levels; the top has no routed layout on the frozen RTL | r30; r34 with the stand-in router |
+| sign-off verdict, top | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, LVS shorts, equivalence of the banks' scan inputs, scan outputs unconstrained in shift, and two items since fixed in the flow (`top_signoff` in `signoff/pending`) | whole run, r35, commit cd64405 |
 | bank timing, SS and FF | no violation | setup +15.2 ps at SS, hold +9.9 ps at FF, both modes | sign-off slack, r17 |
-| top timing (sign-off, top alone) | no violation | setup -8.2 ps at SS, hold +11.3 ps; on the frozen RTL with the stand-in router -447.1 ps at SS and +8.4 ps at FF after the clock tree (flow estimate) | r28, RTL d83d72c; r34 |
-| flat timing over both levels | no negative slack | setup -2.0 ps at SS (TNS -3.5 ps), hold +10.0 ps at FF | `make flat-timing`, r28 |
-| router markers | none | bank 0 (r17); top 0 (r28) | flow gate |
+| top timing (sign-off, top alone) | no violation | setup -896.7 ps at SS (5,611 endpoints), hold -146.8 ps at FF; r28 before the freeze: -8.2 ps and +11.3 ps | sign-off slack, r35; r28, RTL d83d72c |
+| flat timing over both levels | no negative slack | no valid figure on r35: 19,145 of the bank's drivers have no parasitics in OpenROAD's hierarchical link; r28: setup -2.0 ps at SS, hold +10.0 ps at FF | `make flat-timing`, r35; r28 |
+| router markers | none | bank 0 (r17); top 51,777 router violations after two iterations, 19,324 tracks of global overflow (r35); r28 had none | flow |
 | sustained atomics per 1000 cycles | at least 1950 | 1995 (1809 before the throughput changes) | sign-off bench `+test=workload`, 7fbed99 |
 | hit latency, west to east | at most 10 cycles | 9 in every bank, both cycle parities | every bench run |
 | synthesized cells | bank about 19,500, top about 20,000 | bank 21,883 (r17), top 34,191 (r30) | synthesis |
-| starting utilization over both levels | 62%, about 1.5 to 1 | 52.1%; die 449.7 x 316.4 um (0.1423 mm2, 1.42:1), open | floorplan of r30 |
+| starting utilization over both levels | 62%, about 1.5 to 1 | 52.6% at the floorplan, 58.8% final; die 449.7 x 316.4 um (0.1423 mm2, 1.42:1), open | `make utilization`, r35 |
 | bank outline | about 67% | 67.0% of 86.40 x 130.14 um; die 87.26 x 131.22 um | r17 |
-| SLVT share | at most 28% | 12.0% over both levels | `make slvt-share`, r28 |
-| hold buffers | few | bank 1,725 (r17); top 8,119 (r28), 14,571 with the stand-in router (r34); flat four-bank r11 had 12,948 | flow |
-| clock insertion at SS | shallow | bank flops mean 281.2 ps (r17); top flops mean 527 ps through both levels | r17, `make flat-clocks` r28 |
+| SLVT share | at most 28% | 5.5% over both levels | `make slvt-share`, r35 with r17 |
+| hold buffers | few | bank 1,725 (r17); top 14,571 (r35, OpenROAD), 8,119 (r28); flat four-bank r11 had 12,948 | flow |
+| clock insertion at SS | shallow | bank flops mean 281.2 ps (r17); top flops mean 942 ps at the tree with OpenROAD (r34, r35's tree), 527 ps through both levels in r28 | r17, r34, `make flat-clocks` r28 |
 | port registers from mean clock arrival | within 30 ps | within 30 ps at both levels | flow clock reports, r17, r28 |
-| 32 balanced scan chains | within one flop | 1,876 to 1,877 flops, 60,044 in all, shift passes | `make scan-shift`, top r30 clock tree with bank r17 |
+| 32 balanced scan chains | within one flop | 1,876 to 1,877 flops, 60,044 in all, shift passes | `make scan-shift`, final netlists of r35 and r17 |
 | no unknown control output after reset | none | none on the RTL and on the flat netlist | `make xcheck`, `make xcheck-netlist`, frozen RTL |
 | each level equal to its RTL | proof | both proved (top with the banks as boxes) | `make equiv`, bank r17, top r30 clock tree |
-| macro enables in idle cycles | none | none, 28 macros | `make idle-enables` |
-| idle standard-cell power | at most 15% of full load | 6.4% (6.23 of 96.69 mW) | `make power`, r28 |
-| quarter-load standard-cell power | at most 40% of full load | 48.8% (47.17 mW), open | `make power`, r28 |
-| static IR drop, each level | 1.2% at the workload's power | bank 0.12% VDD, 0.13% VSS (sign-off ir, r17); top not measured, open | r17; `make ir`, r28 |
+| macro enables in idle cycles | none | none, 28 macros, on the RTL and on the final netlists | `make idle-enables`, `make idle-enables-netlist`, r35 with r17 |
+| every bench run on the final netlists, BIST on all 28 macros | pass | 13 of 13 runs pass; the BIST flags all 28 macros when each has a stuck bit | `make bench-netlist`, r35 with r17 |
+| full-load standard-cell power | reported, at TT and 25 C | 100.30 mW, and 56.08 mW in the macros; r28: 96.69 mW | `make power`, r35 with r17 |
+| idle standard-cell power | at most 15% of full load | 11.3% (11.37 of 100.30 mW); r28: 6.4% | `make power`, r35 with r17 |
+| quarter-load standard-cell power | at most 40% of full load | 52.3% (52.44 mW), open; r28: 48.8% | `make power`, r35 with r17 |
+| static IR drop, each level and sum | 1.2% each level, 3% sum at 1.25 times full load | bank 0.12% VDD, 0.13% VSS (sign-off ir, r17), 0.18% in `make ir`; top 5.10% VDD, 5.60% VSS along the banks' straps, sum 6.53% and 7.16%, open (grid fault, `signoff/pending`) | r17; `make ir`, r28 |
 | line and branch coverage | at least 90% | passes | sign-off coverage, in CI |
 | mutants caught | 85% of all, 70% of control | bank 29 of 30 and 19 of 20; top passes its bars, with 3 survivors (doc/checks.rst) | sign-off mutants, 7fbed99 |
 
