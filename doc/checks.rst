@@ -676,8 +676,11 @@ copy's east edge. The point loads of the first two-level top gave 8.2 to
 limit, so the IR check stays failed on the top's grid over the banks. Run as
 it stood with OpenROAD, the check still found every copy at one node, and
 gave the top's own cells up to 183% because every cell also drew its default
-activity. The maps ``doc/ir_vdd.png`` and ``doc/ir_vss.png`` are still those
-of the point loads.
+activity. The maps ``doc/ir_vdd.png`` and ``doc/ir_vss.png`` are this run's, drawn
+by ``tests/ir_drop.py`` over the whole die with both levels: each bank's
+east part over 3% on both rails. On r35 the check refused the layout, since
+1,382 cells that the flow's scripts created had no supply net (the solver
+took 163.00 mW, not the 163.52 mW given); the ECO stage now ties them.
 
 Not yet run:
 
