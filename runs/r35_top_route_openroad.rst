@@ -107,8 +107,10 @@ cause:
   miss slot}); the original tool's input buffer had kept the port read. The
   flow now ties the supply pins in the test trees and in the ECO stage, and
   the bit is listed. r35's ECO stage was run again with that fix into
-  ``build/lp/top_r35e``, whose final layout the hand-off and the own checks
-  use.
+  ``build/lp/top_r35e``. A first rerun still left the 1,382 cells
+  untied, because OpenROAD's global connection skips untouchable cells;
+  with them freed for it (commit 7307464), ``signoff run --only
+  grid,structure`` passes both on that layout. The hand-off comes from it.
 
 East units held to the east strip (r37)
 ---------------------------------------

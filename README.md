@@ -66,7 +66,7 @@ d8b6e0d (`runs/runs.rst`).
 | target | limit | measured | source |
 |---|---|---|---|
 | sign-off verdict, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | whole run, r17, commit 7fbed99 |
-| sign-off verdict, top | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, LVS shorts, equivalence of the banks' scan inputs, scan outputs unconstrained in shift, and two items since fixed in the flow (`top_signoff` in `signoff/pending`) | whole run, r35, commit cd64405 |
+| sign-off verdict, top | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, LVS shorts, equivalence of the banks' scan inputs, scan outputs unconstrained in shift, and grid and structure, which pass on r35's ECO stage run again with the fix (`top_signoff` in `signoff/pending`) | whole run, r35, commit cd64405; `--only grid,structure`, commit 7307464 |
 | bank timing, SS and FF | no violation | setup +15.2 ps at SS, hold +9.9 ps at FF, both modes | sign-off slack, r17 |
 | top timing (sign-off, top alone) | no violation | setup -896.7 ps at SS (5,611 endpoints), hold -146.8 ps at FF; r28 before the freeze: -8.2 ps and +11.3 ps | sign-off slack, r35; r28, RTL d83d72c |
 | flat timing over both levels | no negative slack | no valid figure on r35: 19,145 of the bank's drivers have no parasitics in OpenROAD's hierarchical link; r28: setup -2.0 ps at SS, hold +10.0 ps at FF | `make flat-timing`, r35; r28 |
