@@ -28,6 +28,7 @@ module control_regs
   output logic                   close_cmd,
   output ecc_inject_t            ecc_inject,
   output logic                   bist_start,
+  output logic                   bist_announce,   // bist_start in the next cycle
 
   // CORE STATUS
   input  logic [EPOCH_W-1:0]     open_epoch,
@@ -174,13 +175,15 @@ module control_regs
   // COMMAND PULSES
   logic pulses_load;
 
+  assign bist_announce = delivered_q && command_q[CONTROL_BIST_START];
+
   assign pulses_load = delivered_q || close_cmd || bist_start || ecc_inject.arm_bank
                     || ecc_inject.arm_log || core_reset_q;
 
   always_ff @(posedge clk) begin
     if (pulses_load) begin
       close_cmd <= core_rst_n && delivered_q && command_q[CONTROL_CLOSE];
-      bist_start <= core_rst_n && delivered_q && command_q[CONTROL_BIST_START];
+      bist_start <= core_rst_n && bist_announce;
       ecc_inject.arm_bank <= core_rst_n && delivered_q && command_q[CONTROL_ARM_BANK];
       ecc_inject.arm_log <= core_rst_n && delivered_q && command_q[CONTROL_ARM_LOG];
     end

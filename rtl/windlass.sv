@@ -224,10 +224,18 @@ module windlass
   logic [3*NB+3:0] macro_fail;
 
   // WEST INTAKE
+  // The ports close from the cycle before a BIST start pulse reaches the
+  // BIST, so that a request accepted up to that edge keeps the engine from
+  // looking idle and the start is refused, and none is accepted after it.
+  logic bist_announce;
+  logic intake_open;
+
+  assign intake_open = west_open && !bist_announce && !bist_start && !bist_busy;
+
   request_intake u_intake0 (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .open        (west_open),
+    .open        (intake_open),
     .west_valid  (west0_valid),
     .west_data   (west0_data),
     .west_ready  (west0_ready_q),
@@ -243,7 +251,7 @@ module windlass
   request_intake u_intake1 (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .open        (west_open),
+    .open        (intake_open),
     .west_valid  (west1_valid),
     .west_data   (west1_data),
     .west_ready  (west1_ready_q),
@@ -613,6 +621,7 @@ module windlass
     .close_cmd         (close_cmd),
     .ecc_inject        (ecc_inject),
     .bist_start        (bist_start),
+    .bist_announce     (bist_announce),
     .open_epoch        (open_epoch),
     .durable_epoch     (durable_epoch),
     .replay_state      (replay_state),
