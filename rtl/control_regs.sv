@@ -270,27 +270,46 @@ module control_regs
     fabric_reset_q <= !hresetn;
   end
 
-  // The address-phase registers hold while the port is not selected and no
-  // response is under way. The write strobes are decoded here, so that the
-  // gates they open see them straight from a flop.
+  // The address phase is taken at every edge with ahb_ready high, in reset
+  // too, and held through the wait states after it, so that a transfer whose
+  // address phase comes as the port leaves reset is carried out once it has
+  // left. The registers have no reset. In reset they are cleared at the
+  // second edge in a row with ahb_ready low, so that no power-up value is
+  // left when the port leaves reset. A transfer taken before the edge ahead
+  // of the release is dropped that way and completes with no effect.
+  // The write strobes are decoded here, so that the gates they open see them
+  // straight from a flop.
+  logic ready_low_q;
+  logic held_clear;
   logic address_load;
   logic write_next;
 
+  always_ff @(posedge hclk) begin
+    ready_low_q <= !ahb_ready;
+  end
+
+  assign held_clear = !hresetn && !ahb_ready && ready_low_q;
   assign address_load = ahb_sel || access_q || error_first_q || error_second_q || fabric_reset_q;
-  assign write_next = hresetn && access_next && ahb_write;
+  assign write_next = access_next && ahb_write;
 
   always_ff @(posedge hclk) begin
     if (address_load) begin
-      access_q <= hresetn && access_next;
-      write_select_q[0] <= write_next && index == REG_CONTROL;
-      write_select_q[1] <= write_next && index == REG_EPOCH_INTERVAL;
-      write_select_q[2] <= write_next && index == REG_ECC_ERRORS;
-      write_select_q[3] <= write_next && index == REG_IRQ_STATUS;
-      write_select_q[4] <= write_next && index == REG_IRQ_ENABLE;
-      error_first_q <= hresetn && accept && !(word_access && mapped && !command_blocked);
+      if (ahb_ready) begin
+        access_q <= access_next;
+        write_select_q[0] <= write_next && index == REG_CONTROL;
+        write_select_q[1] <= write_next && index == REG_EPOCH_INTERVAL;
+        write_select_q[2] <= write_next && index == REG_ECC_ERRORS;
+        write_select_q[3] <= write_next && index == REG_IRQ_STATUS;
+        write_select_q[4] <= write_next && index == REG_IRQ_ENABLE;
+        error_first_q <= accept && !(word_access && mapped && !command_blocked);
+      end else begin
+        access_q <= access_q && !held_clear;
+        write_select_q <= write_select_q & {5{!held_clear}};
+        error_first_q <= error_first_q && !hresetn && !held_clear;
+      end
       error_second_q <= hresetn && error_first_q;
-      write_q <= hresetn && (accept ? ahb_write : write_q);
-      index_q <= (accept ? index : index_q) & {4{hresetn}};
+      write_q <= accept ? ahb_write : write_q;
+      index_q <= accept ? index : index_q;
     end
   end
 
