@@ -521,24 +521,28 @@ module control_regs
   assign ahb_irq = irq_q && hresetn;
 
   // READ DATA
+  // status_q clears at the edge after the core is seen in reset, so the
+  // snapshot is also masked for that one cycle.
   logic        command_pending;
+  status_t     status_read;
   logic [31:0] status_word;
   logic [31:0] read_value;
 
   assign command_pending = (|command_pending_q) || command_in_flight_q || command_awaiting_q;
+  assign status_read = core_in_reset ? '0 : status_q;
 
   always_comb begin
     status_word = '0;
-    status_word[7:0] = status_q.open_epoch;
-    status_word[15:8] = status_q.durable_epoch;
-    status_word[18:16] = status_q.replay_state;
-    status_word[20] = status_q.bist_busy;
-    status_word[21] = status_q.bist_done;
-    status_word[22] = status_q.bist_pass;
-    status_word[23] = status_q.bist_refused;
+    status_word[7:0] = status_read.open_epoch;
+    status_word[15:8] = status_read.durable_epoch;
+    status_word[18:16] = status_read.replay_state;
+    status_word[20] = status_read.bist_busy;
+    status_word[21] = status_read.bist_done;
+    status_word[22] = status_read.bist_pass;
+    status_word[23] = status_read.bist_refused;
     status_word[24] = core_in_reset;
     status_word[25] = command_pending;
-    status_word[26] = status_valid_q;
+    status_word[26] = status_valid_q && !core_in_reset;
   end
 
   always_comb begin
@@ -547,9 +551,9 @@ module control_regs
       REG_ID:             read_value = ID_VALUE;
       REG_EPOCH_INTERVAL: read_value[15:0] = interval_q;
       REG_STATUS:         read_value = status_word;
-      REG_LOG_FREE:       read_value[LOG_INDEX_W:0] = status_q.log_free;
+      REG_LOG_FREE:       read_value[LOG_INDEX_W:0] = status_read.log_free;
       REG_ECC_ERRORS:     read_value = error_count_q;
-      REG_BIST_FAIL:      read_value[NUM_MACROS-1:0] = status_q.macro_fail;
+      REG_BIST_FAIL:      read_value[NUM_MACROS-1:0] = status_read.macro_fail;
       REG_IRQ_STATUS:     read_value[1:0] = irq_status_q;
       REG_IRQ_ENABLE:     read_value[1:0] = irq_enable_q;
       default:            read_value = '0;
