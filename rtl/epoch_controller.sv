@@ -89,8 +89,13 @@ module epoch_controller
 
   // PERIODIC CLOSE TIMER
   // The timer counts time and runs on the free clock.
-  // The interval counts from the last close. An interval of 0 behaves as 1.
-  assign expire = (17'(timer_q) + 17'd1) >= 17'(epoch_interval);
+  // The interval counts from the last close_ack. The timer expires the four
+  // cycles of the close request's path (close_due_q, close_req_q, the
+  // sequencer's copy and its marker) early, so that under steady traffic the
+  // closes are exactly the interval apart.
+  localparam int CLOSE_LATENCY = 4;
+
+  assign expire = (17'(timer_q) + 17'(1 + CLOSE_LATENCY)) >= 17'(epoch_interval);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
