@@ -108,7 +108,9 @@ module bank_flush
   assign closed_map_empty = closed_groups == 16'd0;
 
   always_ff @(posedge clk) begin
-    if (pending) begin
+    if (!rst_n) begin
+      group_q <= '0;
+    end else if (pending) begin
       group_q <= first_group;
     end
   end
