@@ -55,11 +55,11 @@ ci-step:
 	  tail -n 30 $(CI_OUT)/$(STEP).log; \
 	fi
 
-ci-signoff:
+ci-signoff: sram-views
 	$(SIGNOFF) lock
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/signoff
 
-ci-signoff-bank:
+ci-signoff-bank: sram-views
 	$(SIGNOFF) run signoff/bank.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/signoff_bank
 
 # The bank is laid out at full size to GDS and its views, and stops on router

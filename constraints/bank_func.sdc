@@ -14,6 +14,13 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# SLEW LIMIT
+# The kit's cells limit each of their pins to 320 ps, and the SRAMs' views as
+# the flow reads them limit their inputs to the 227 ps of their tables. The
+# timer applies a view's default limit to output pins only, so the kit's
+# limit is set for every pin here.
+set_max_transition 320 [current_design]
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -19,10 +19,10 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # SLEW LIMIT
-# The kit's cells limit each of their pins to 320 ps, but the timing views
-# of the bank and the SRAMs give their input pins no limit, so no repair saw
-# the request broadcast into the banks at 2,376 ps (r50). The kit's limit is
-# set for every pin.
+# The kit's cells limit each of their pins to 320 ps, and the SRAMs' views as
+# the flow reads them limit their inputs to the 227 ps of their tables. The
+# bank's view gives its input pins no limit, and the timer applies a view's
+# default limit to output pins only, so the kit's limit is set for every pin.
 set_max_transition 320 [current_design]
 
 # DERATES

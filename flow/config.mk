@@ -22,7 +22,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 SRAMS = fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram7_256x34
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
-export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+# The SRAMs' timing views are the build's copies with a slew limit on each
+# input pin (flow/sram_views.py).
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(WINDLASS_ROOT)/build/kit/$(sram).lib)
 # Repair sees both corners. The SRAMs have one view, used at both.
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -53,7 +53,21 @@ endif
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-SRAM_LEFS = $(foreach sram,fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram7_256x34,$(PLATFORM_DIR)/lef/$(sram).lef)
+SRAMS = fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram7_256x34
+SRAM_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+
+# SRAM VIEWS
+# Every step, sign-off included, reads the SRAMs' timing views from copies in
+# which each input pin carries the slew limit of the view's own tables.
+SRAM_VIEWS = $(abspath build/kit)
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lib)
+export SRAM_VIEWS
+
+.PHONY: sram-views
+sram-views: $(SRAM_LIBS)
+
+$(SRAM_VIEWS)/%.lib: $(FLOW_DIR)/sram_views.py
+	python3 $(FLOW_DIR)/sram_views.py --out $(SRAM_VIEWS) $(PLATFORM_DIR)/lib/NLDM/$*.lib
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # The stock flow's goals of one call run in order, so it never takes a job
@@ -111,8 +125,8 @@ bank-level:
 	  WINDLASS_BUILD=$(abspath build/bank) final views
 endif
 
-synth:
-	$(call stage,synth,$(FLOW_RTL) $(FLOW_SDC) $(SYNTH_BLOCK_LIBS) $(SYNTH_SCRIPT) $(TOOLS_DIR)tools.mk $(FLOW_DIR)/gate_enables.py,$(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_GATE_BITS) $(SYNTH_KEEP_MODULES))
+synth: sram-views
+	$(call stage,synth,$(FLOW_RTL) $(FLOW_SDC) $(SRAM_LIBS) $(SYNTH_BLOCK_LIBS) $(SYNTH_SCRIPT) $(TOOLS_DIR)tools.mk $(FLOW_DIR)/gate_enables.py,$(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_GATE_BITS) $(SYNTH_KEEP_MODULES))
 
 do-synth: SYNTH_RTL = $(FLOW_RTL)
 do-synth: SYNTH_SDC = $(FLOW_SDC)

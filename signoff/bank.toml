@@ -16,22 +16,28 @@ name = "shift"
 sdc = ["constraints/bank_shift.sdc"]
 
 # MACROS
+# The SRAMs' timing views are the build's copies with a slew limit on each
+# input pin (make sram-views).
 # The log macro is not in the bank. It stands here with its model alone for
 # the top's bench, which tests the bank where it stands.
 [[macro]]
 name = "fakeram_256x128"
+lib = { SS = "build/kit/fakeram_256x128.lib", TT = "build/kit/fakeram_256x128.lib", FF = "build/kit/fakeram_256x128.lib" }
 model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_256x256"
+lib = { SS = "build/kit/fakeram7_256x256.lib", TT = "build/kit/fakeram7_256x256.lib", FF = "build/kit/fakeram7_256x256.lib" }
 model = ["tb/models/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = { SS = "build/kit/fakeram7_256x32.lib", TT = "build/kit/fakeram7_256x32.lib", FF = "build/kit/fakeram7_256x32.lib" }
 model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram7_256x34"
+lib = { SS = "build/kit/fakeram7_256x34.lib", TT = "build/kit/fakeram7_256x34.lib", FF = "build/kit/fakeram7_256x34.lib" }
 model = ["tb/models/fakeram7_256x34.sv"]
 
 # PORT BUDGETS

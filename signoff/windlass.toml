@@ -30,20 +30,26 @@ lef = "$bank_views/bank.lef"
 gds = "build/bank/final.gds"
 lib = { SS = "$bank_views/bank_SS.lib", TT = "$bank_views/bank_TT.lib", FF = "$bank_views/bank_FF.lib" }
 
+# The SRAMs' timing views are the build's copies with a slew limit on each
+# input pin (make sram-views).
 [[macro]]
 name = "fakeram_256x128"
+lib = { SS = "build/kit/fakeram_256x128.lib", TT = "build/kit/fakeram_256x128.lib", FF = "build/kit/fakeram_256x128.lib" }
 model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_256x256"
+lib = { SS = "build/kit/fakeram7_256x256.lib", TT = "build/kit/fakeram7_256x256.lib", FF = "build/kit/fakeram7_256x256.lib" }
 model = ["tb/models/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = { SS = "build/kit/fakeram7_256x32.lib", TT = "build/kit/fakeram7_256x32.lib", FF = "build/kit/fakeram7_256x32.lib" }
 model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram7_256x34"
+lib = { SS = "build/kit/fakeram7_256x34.lib", TT = "build/kit/fakeram7_256x34.lib", FF = "build/kit/fakeram7_256x34.lib" }
 model = ["tb/models/fakeram7_256x34.sv"]
 
 # PORT BUDGETS

@@ -13,7 +13,7 @@ foreach vt {L R SL} {
 }
 # The SRAMs have one view, used at every corner.
 foreach macro $::env(VIEW_MACROS) {
-  if {[file exists $platform/lib/NLDM/$macro.lib]} { read_liberty $platform/lib/NLDM/$macro.lib }
+  read_liberty $::env(SRAM_VIEWS)/$macro.lib
 }
 
 # DESIGN

@@ -5,7 +5,7 @@ BANK_VIEWS ?= $(WINDLASS_ROOT)/build/bank/views
 export BANK_VIEWS
 export ADDITIONAL_LEFS += $(BANK_VIEWS)/bank.lef
 export ADDITIONAL_LIBS += $(BANK_VIEWS)/bank_SS.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) \
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach sram,$(SRAMS),$(WINDLASS_ROOT)/build/kit/$(sram).lib) \
   $(BANK_VIEWS)/bank_FF.lib
 
 # FLOORPLAN

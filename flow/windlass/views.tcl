@@ -12,7 +12,7 @@ foreach vt {L R SL} {
   }
 }
 foreach macro $::env(VIEW_MACROS) {
-  if {[file exists $platform/lib/NLDM/$macro.lib]} { read_liberty $platform/lib/NLDM/$macro.lib }
+  read_liberty $::env(SRAM_VIEWS)/$macro.lib
 }
 # Every bank copy is timed by the bank level's view of the same corner.
 read_liberty $::env(BANK_VIEWS)/bank_$corner.lib
