@@ -135,10 +135,10 @@ FLAT_SDC_SHIFT ?= constraints/$(FLAT_TOP)_shift.sdc
 corner_libs = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
   OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib,\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
-  $(foreach macro,fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram7_256x34,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+  $(SRAM_LIBS)
 
 .PHONY: flat-timing flat-clocks
-flat-timing flat-clocks:
+flat-timing flat-clocks: sram-views
 	@STA=$(FLAT_STA) THREADS=2 LIBS_SS="$(call corner_libs,SS)" LIBS_FF="$(call corner_libs,FF)" \
 	  TOP=$(FLAT_TOP) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) BLOCK=bank BLOCK_COPIES=$(FLAT_COPIES) \
 	  BLOCK_NETLIST=$(FLAT_BANK_NETLIST) BLOCK_SPEF=$(FLAT_BANK_SPEF) SDC_FUNC=$(FLAT_SDC_FUNC) SDC_SHIFT=$(FLAT_SDC_SHIFT) \

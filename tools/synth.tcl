@@ -11,7 +11,7 @@ set macros {fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram7_256x34}
 
 # The first library sets the time unit (ps), so the macros' own views come last.
 read_liberty {*}$cell_libs
-read_liberty {*}[lmap macro $macros { string cat $platform/lib/NLDM/$macro.lib }]
+read_liberty {*}[lmap macro $macros { string cat $::env(SRAM_VIEWS)/$macro.lib }]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 read_lef {*}[lmap macro $macros { string cat $platform/lef/$macro.lef }]
