@@ -59,8 +59,10 @@ Clocks
      - Through both levels at SS a mean of 527 ps (437 to 601 ps), at FF a
        mean of 291 ps (235 to 332 ps) (``make flat-clocks``, r28). Inside a
        bank the flops are at a mean of 281.2 ps at SS and 151.7 ps at FF
-       from the bank's clock pin (r17). Port registers lie within 30 ps of
-       the mean arrival.
+       from the bank's clock pin (r17). The bank's port registers lie
+       within 30 ps of the mean arrival (r17). The top's port registers of
+       ``clk`` lie up to 144 ps from it at SS, 816 of 1,632 beyond
+       sign-off's 45 ps (r35, open; r28: within 30 ps).
    * - ``hclk``
      - 2.5 ns
      - Only in the top level, asynchronous to ``clk``.

@@ -105,7 +105,7 @@ their row.
      - out
      - 5
      - clk
-     - fill id, {bank[2:0], 0, miss slot}
+     - fill id, {bank[2:0], 0, landing register}
    * - ``mem_fill_valid``
      - in
      - 1
@@ -380,10 +380,11 @@ Memory port
 Fills
 ~~~~~
 
-- A fill request carries the line address and a fill id {0, bank, miss slot}.
-  At most one fill is outstanding per id, so at most 16 fills are
-  outstanding. An id is used again only after its fill data has arrived, or
-  after the discard that follows a core reset or a power loss.
+- A fill request carries the line address and a fill id {bank[2:0], 0,
+  landing register}, where each bank has two landing registers. At most one
+  fill is outstanding per id, so at most 16 fills are outstanding. An id is
+  used again only after its fill data has arrived, or after the discard that
+  follows a core reset or a power loss.
 - The engine requests a fill of a line only after each write of that line
   that it has produced has been accepted on the write channel.
 - Memory answers each accepted fill request once, with one beat carrying the
@@ -429,8 +430,9 @@ Durability
 - Epoch numbers are 8 bits and wrap. The first open epoch after a core reset
   is 0, and each close adds one. After a power loss the numbering continues.
 - The open epoch closes when ``EPOCH_INTERVAL`` core cycles have passed since
-  the last close and it holds at least one atomic, or at once on the close
-  command if it holds at least one atomic. A close also waits until the
+  the last close (after a core reset, since the reset's release) and it holds
+  at least one atomic, or at once on the close command if it holds at least
+  one atomic. A close also waits until the
   previous closed epoch has been flushed and while four closed epochs wait
   for their acknowledge.
 - Each atomic belongs to the epoch it was stamped with. An epoch's boundary is
@@ -558,7 +560,8 @@ First access after a reset
   because the west ports stay closed until the discard is accepted.
 - An AHB transfer whose address phase is at the first ``hclk`` edge after
   ``hresetn`` rises is held with ``ahb_readyout`` low until the slave leaves
-  reset, and then completes normally.
+  reset, and then completes normally. A transfer taken at an earlier edge of
+  the reset completes after it with no effect.
 
 Power loss and replay
 ---------------------
@@ -568,9 +571,12 @@ A low time of less than 2 cycles between two power losses may be taken as one
 longer power loss. At the ports a power loss goes as follows, and a second
 power loss at any step starts again at step 1.
 
-#. West ready falls a few cycles after ``pl_fail`` rises, after its
-   synchronizer. Each request accepted up to then is logged and will be
-   answered.
+#. ``pl_fail`` passes a two-flop synchronizer, and the power loss is
+   detected at the third ``clk`` edge after the rise, when the west ports'
+   open flop falls. West ready falls at the fourth edge, after the intake's
+   ready flop, so a request can still be accepted at up to the fourth edge
+   after the rise, or the fifth if the synchronizer resolves a cycle late.
+   Each request accepted up to then is logged and will be answered.
 #. Responses, fill requests and writes that were offered and not yet taken
    may be withdrawn. No new fill request, write or barrier is sent, and fill
    data is ignored, until the discard of step 5 is accepted.
@@ -580,9 +586,10 @@ power loss at any step starts again at step 1.
 #. The banks sweep all tags invalid, which takes as long as after a core
    reset.
 #. When ``pl_fail`` has fallen and the sweep is done, the engine sends a
-   discard. It is the first memory-port transfer after the power loss. A
-   barrier that was not acknowledged before the discard is accepted will not
-   be.
+   discard. It is the first memory-port transfer offered after the power
+   loss is detected. Fill requests, writes and barriers offered before then
+   may still complete. A barrier that was not acknowledged before the
+   discard is accepted will not be.
 #. The engine applies each live log entry again, in sequence order. Fills and
    writes go out as in normal operation. An entry whose response had not left
    is answered with status REPLAYED, on the east port of its west port, with
@@ -618,8 +625,9 @@ Errors
 - DATA_ERROR takes precedence over REPLAYED.
 - Errors can be injected through the register map. An armed bank injection
   flips bit 0, and bit 1 for a double error, of word 0 of the next line that
-  each bank writes, in the data or in the check bits. An armed log injection
-  does the same to the first macro word of the next append.
+  an atomic writes in each bank, in the data or in the check bits. A BIST run
+  and the tag sweep do not take it. An armed log injection does the same to
+  the first macro word of the next append.
 
 Latency and throughput
 ----------------------
@@ -715,7 +723,8 @@ Colliding requests
      - BAD_REQUEST on the matching east port (section Errors). Nothing else
        changes.
    * - A BIST start against traffic
-     - Refused unless the engine is idle and all epochs are durable. While
-       the BIST runs, the west ports are closed.
+     - Refused unless the engine is idle and all epochs are durable. West
+       ready is low from the cycle before the start pulse reaches the core,
+       a refused start included, and while the BIST runs.
    * - A close command against a timer close
      - The epoch closes once.

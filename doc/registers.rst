@@ -48,7 +48,8 @@ Register map
      - EPOCH_INTERVAL
      - RW
      - 100
-     - [15:0] epoch close period in core cycles. A write of 0 stores 1.
+     - [15:0] epoch close period in core cycles. A write whose bits [15:0]
+       are 0 stores 1.
    * - 0x00C
      - STATUS
      - RO
@@ -131,7 +132,8 @@ STATUS
      - Epoch being stamped
    * - [15:8]
      - DURABLE_EPOCH
-     - Last durable epoch
+     - Last durable epoch, 255 after a core reset until the first
+       acknowledge
    * - [18:16]
      - REPLAY_STATE
      - Phase of the reset and power-loss sequence, coded as in the unit
@@ -164,10 +166,14 @@ Bits [7:0] to 23 read as zero while CORE_IN_RESET is set.
 ECC_ERRORS
 ~~~~~~~~~~
 
-Each byte counts core cycles with an error event and stays at 255 once it
-gets there. A write clears every byte whose written value is not zero. The
-bank counts include every bank, so errors in two banks in one cycle count
-once.
+An error event is a macro read whose decoding finds that kind of error in
+any word: in the log a replay read, in a bank the read of a valid line by an
+atomic (replayed, reissued from the miss buffer, or finding a victim to
+evict) or by a flush. A read whose line is replaced by the write ahead of it
+on the same index (the bypass) adds none. Each byte counts core cycles with
+an error event and stays at 255 once it gets there. A write clears every
+byte whose written value is not zero. The bank counts include every bank, so
+errors in two banks in one cycle count once.
 
 ========= =========================================
 Bits      Count
@@ -187,8 +193,9 @@ Interrupts
 ~~~~~~~~~~
 
 IRQ_STATUS bit 0 is set when BIST_DONE rises in the snapshot, and bit 1 when
-either uncorrectable count grows. An event in the same cycle as a write that
-clears its bit leaves the bit set.
+either uncorrectable count grows. The first snapshot after a fabric reset
+sets no bit, even when it shows BIST_DONE. An event in the same cycle as a
+write that clears its bit leaves the bit set.
 
 Commands
 --------
@@ -250,7 +257,8 @@ w0), down(r0 w1), down(r1 w0), up(r0), one operation per ``clk`` cycle.
   macro of bank b, 3b+1 its check-bit macro, 3b+2 its tag macro, and bit
   24+2w+h is log macro h (0 low half, 1 high half) of way w.
 - A run leaves every word zero, so every tag reads invalid afterwards.
-- The west ports stay closed while the BIST runs.
+- The west ports close in the cycle before the start pulse reaches the
+  core, whether it is taken or not, and stay closed while the BIST runs.
 
 Resets
 ------

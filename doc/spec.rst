@@ -682,10 +682,11 @@ retention. Power is saved by clock gating.
   they take new data, so that synthesis gates them. The answered bits of the
   log are gated in groups of eight, and the log decoders sit behind a gate
   opened by ``raw_valid_q``.
-- A reset reaches the registers through an untimed path and never enters a
-  gate enable. A gated register with a reset opens on a registered copy of
-  the reset instead, so it takes its reset value at the second edge of a
-  reset at the latest. Each reset lasts at least two edges.
+- A reset reaches the registers through an untimed path and enters no gate
+  enable, except the core reset at each bank's coarse gate (below). A gated
+  register with a reset opens on a registered copy of the reset instead, so
+  it takes its reset value at the second edge of a reset at the latest. Each
+  reset lasts at least two edges.
 - Each macro clock is gated with the macro's enable, because the macro model
   charges its full clock energy on each edge whatever the enable. That is
   1.345 pJ an edge, or 2.96 mW per macro with the clock running (estimate,

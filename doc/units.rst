@@ -154,24 +154,31 @@ req_atomic[2]   in    both spine slots
 close_valid     in    close marker
 close_epoch     in    epoch that the marker closes
 open_epoch      in    the open epoch (for victims' full epoch number)
-dequeue         out   pulse per entry leaving the queue
-rsp_valid       out   response for the east port ``rsp_port``
+req_credit      out   pulse per atomic issued from the queue (8 credits)
+rsp_valid       out   pulse on a credit; response to the response landing
 rsp_port        out   east port of the response
 rsp             out   ``response_t``
-rsp_ready       in    that port's arbiter takes it
-fill_req_*      out   fill request of a line for a miss slot
-fill_req_ready  in    memory port takes it
-fill_valid      in    fill data for this bank, slot ``fill_slot``
-push_*          out   a line for the write channel, with its epoch
-push_ready      in    memory port takes it
+rsp_credit      in    credit back when an arbiter takes a response
+                      from the landing (3 credits)
+fill_req_*      out   pulse on a credit; fill request of a line,
+                      ``fill_req_slot`` names its landing register
+fill_req_credit in    credit back when the memory port stages the
+                      request (1 credit)
+fill_valid[1:0] in    fill data for landing register 0 or 1
+fill_data       in    the line, shared by all banks
+push_*          out   pulse on a credit; a line for the write channel,
+                      with its epoch
+push_credit     in    credit back when the memory port stages the line
+                      (1 credit)
 flushed_epoch   out   last closed epoch whose flush is complete here
 drop            in    power loss
 sweep_start     in    pulse; write every tag invalid (256 cycles)
 sweep_done      out   level; the last sweep has finished
 busy            out   the bank holds any work
-ecc_inject      in    ``arm_bank`` pulse: the next write of a line
-                      flips bit 0 (and bit 1 if ``double_bit``) of word
-                      0 as stored, in the check bits if ``on_check``
+ecc_inject      in    ``arm_bank`` pulse: the next line that an atomic
+                      writes flips bit 0 (and bit 1 if ``double_bit``)
+                      of word 0 as stored, in the check bits if
+                      ``on_check``
 corrected       out   pulse per corrected single error
 uncorrectable   out   pulse per double error
 bist, bist_fail inout BIST bus, fail flags {tag, check, data}
@@ -184,10 +191,10 @@ entry with an uncorrectable error, which the log reports as
 ``uncorrectable``. A replayed atomic's response has status
 ``STATUS_REPLAYED``.
 
-The bank holds ``bank_queue`` (four atomics), ``bank_miss_buffer`` (four
-parked atomics, their landing registers and the fill request),
+The bank holds ``bank_queue`` (eight atomics), ``bank_miss_buffer`` (four
+parked atomics, two fill landing registers and the fill request),
 ``bank_push_buffer`` (two lines), ``bank_flush`` (the dirty maps and flush
-command, on the ungated clock) and ``bank_response_fifo`` (four responses).
+command, on the ungated clock) and ``bank_response_fifo`` (six responses).
 
 - Issue takes parked atomics first. Flush reads and queued atomics take turns
   when both wait. Issue also waits for room in the response buffer, and a
@@ -229,8 +236,8 @@ memory_port
 -----------
 
 Arbitrates fill requests and pushed lines onto the east memory port and
-spreads fill data to the banks. The fill id is {bank, slot} on five bits,
-with the bits above the bank zero.
+spreads fill data to the banks. The fill id is {bank[2:0], 0, slot} on five
+bits, where slot is the bank's landing register.
 
 ================ ===== =============================================
 signal           dir   meaning
@@ -327,12 +334,13 @@ section Request path).
 mbist
 -----
 
-March C- on all 16 macro wrappers (3 x ``NUM_BANKS`` + 4) at once over the
+March C- on all 28 macro wrappers (3 x ``NUM_BANKS`` + 4) at once over the
 ``bist_t`` bus: up(w0), up(r0 w1), up(r1 w0), down(r0 w1), down(r1 w0),
 up(r0). Each wrapper drives its own address, data and enables from the bus
 while ``bist.enable`` is high, compares its read data with ``bist.pattern`` in
 the cycle after a read with ``bist.check`` high, and keeps a sticky fail
-flag cleared by ``bist.clear``. A start is refused unless ``engine_idle``.
+flag cleared by ``bist.clear``. A start is refused unless ``engine_idle``,
+and while a run is going.
 ``pass`` is valid with ``done``.
 
 control_regs

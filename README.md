@@ -118,7 +118,7 @@ equal to the frozen RTL (`runs/r49_top_column_merge.rst`).
 | SLVT share | at most 28% | 5.5% over both levels | `make slvt-share`, r35 with r17 |
 | hold buffers | few | bank 1,725 (r17); top 14,571 (r35, OpenROAD), 3,907 at the tree of r40, 5,129 at the tree of r45, 6,606 at the tree of r49, 5,595 at the tree of r53, 8,119 (r28); flat four-bank r11 had 12,948 | flow |
 | clock insertion at SS | shallow | bank flops mean 281.2 ps (r17); top flops mean 942 ps at the tree with OpenROAD (r34, r35's tree), 628 ps with the bank branch (r40, at the tree), 734 ps with gates of up to 32 bits (r45, at the tree), 613 ps with the column merges (r49, at the tree), 641 ps (r53, at the tree; 686 ps at its global route), 527 ps through both levels in r28 | r17, r34, r40, `make flat-clocks` r28 |
-| port registers from mean clock arrival | within 30 ps | within 30 ps at both levels | flow clock reports, r17, r28 |
+| port registers from mean clock arrival | within 30 ps | bank within 30 ps (r17); top `clk` port registers up to 144 ps at SS, 816 of 1,632 over sign-off's 45 ps, open (r35); r28: within 30 ps | flow clock reports, r17, r28; sign-off clocks, r35 after its ECO rerun, commit eb127fc |
 | 32 balanced scan chains | within one flop | 1,876 to 1,877 flops, 60,044 in all, shift passes | `make scan-shift`, final netlists of r35 and r17 |
 | no unknown control output after reset | none | none on the RTL and on the flat netlist | `make xcheck`, `make xcheck-netlist`, frozen RTL |
 | each level equal to its RTL | proof | both proved (top with the banks as boxes) | `make equiv`, bank r17, top r30 clock tree, r39 and r45 global route; r49 global route and r53 after the tree against this RTL; r49 and r51 after the tree against the frozen RTL |
