@@ -86,8 +86,8 @@ epoch_has_atomic   out   the open epoch holds at least one atomic
 log_free           in    free log entries
 log_append_valid   out   flop; entry written this cycle, at most two
 log_append_entry   out   ``log_entry_t``
-bank_dequeue       in    credit return, one pulse per entry that left a
-                         bank queue
+bank_credit        in    credit return, one pulse per atomic issued
+                         from a bank queue
 drop               in    reset credits to ``QUEUE_DEPTH`` and drop what
                          the spine holds
 spine_valid        out   flop; up to two atomics, slot 0 older
@@ -196,8 +196,9 @@ parked atomics, two fill landing registers and the fill request),
 ``bank_push_buffer`` (two lines), ``bank_flush`` (the dirty maps and flush
 command, on the ungated clock) and ``bank_response_fifo`` (six responses).
 
-- Issue takes parked atomics first. Flush reads and queued atomics take turns
-  when both wait. Issue also waits for room in the response buffer, and a
+- Issue takes parked atomics first. A flush read takes the slots that no
+  queued atomic wants, and the next slot once seven atomics have issued
+  while it waited. Issue also waits for room in the response buffer, and a
   queued atomic for room in the miss buffer.
 - A flush read reserves a push buffer entry at issue. An atomic that needs a
   push (victim or copy on write) and finds no entry at apply parks in the
@@ -245,8 +246,11 @@ signal           dir   meaning
 fill_req_*       inout one request per bank, round robin
 mem_rd_*         out   fill request channel (valid is a flop)
 mem_fill_*       in    fill data, no ready
-fill_valid[b]    out   flop; data for bank b
-fill_slot/data   out   flop; shared by all banks
+fill_valid[b]    out   flop; data for bank b, one bit per landing
+                       register
+fill_data        out   flop; shared by all banks
+fill_wake[b]     out   opens bank b's clock gate for the edge that lands
+                       the data
 push_*           inout one line per bank, round robin
 mem_wr_*         out   write channel; valid is a flop, held until ready
 barrier_req      in    level; send a persist barrier for barrier_epoch
