@@ -41,12 +41,15 @@ BANK_GDS ?= $(WINDLASS_ROOT)/build/bank/final.gds
 export ADDITIONAL_GDS += $(BANK_GDS)
 
 # ROUTING
-# The global router's overflow at the top fell from 19,232 to 13,696 tracks
-# over rounds 5 to 10 and then by little a round, at three to five minutes
-# each (r35), so it stops after ten and the detailed router takes the rest.
+# Where OpenROAD stands in, the global router's overflow at the top fell from
+# 19,232 to 13,696 tracks over rounds 5 to 10 and then by little a round, at
+# three to five minutes each (r35), so it stops after ten and the detailed
+# router takes the rest. With that overflow each of the detailed router's
+# iterations takes about 22 minutes on 14 threads, and the first two left
+# 95,242 and then 51,777 violations (r35). It stops after those two, so that
+# the top reaches GDS within a working day; the layout is not clean either
+# way. The layout tool routes the top with the stock settings (r55).
+ifeq ($(PNR_TOOL),openroad)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# With that overflow each of the detailed router's iterations takes about 22
-# minutes on 14 threads, and the first two left 95,242 and then 51,777
-# violations (r35). It stops after those two, so that the top reaches GDS
-# within a working day; the layout is not clean either way.
 export DETAILED_ROUTE_END_ITERATION = 1
+endif
