@@ -81,12 +81,21 @@ every cycle that these outputs are known:
   while ``mem_wr_valid`` is high
 - ``ahb_readyout``, ``ahb_resp`` and ``ahb_irq``, on ``hclk``
 
-Over 3000 cycles the bench waits for the discard, sends 64 atomics on both
-ports and one malformed request, answers fills after 20 cycles and barriers
-after 30, holds each east port off in every third cycle, and makes six
-control-port transfers, one of them to an address that is not mapped. A run
-that does not reach a write command, a response, a barrier and an error
-response fails, as the outputs would not all have been exercised.
+Over 3600 cycles the bench first writes ``EPOCH_INTERVAL`` as 65535 and,
+once the discard is accepted, sends 240 fetch-adds at a third of full rate on
+both ports over 512 bytes, so that every bank holds dirty lines in the open
+epoch. A fabric reset of 20 ``hclk`` cycles in the middle of that traffic
+brings the interval back to 100, and the epoch then closes for the first time
+in the run, with those lines in its closed map and the banks awake. The first
+close is the one that meets flush state left from power-up, and a netlist can
+show unknown values there that the RTL's if statements hide. The bench then
+sends 64 atomics on both ports and one malformed request, answers fills after
+20 cycles and barriers after 30, holds each east port off in every third
+cycle, and makes six control-port transfers, one of them to an address that
+is not mapped. A run fails when an epoch closes before the fabric reset or
+none closes within 600 cycles of it, and when it does not reach a write
+command, a response, a barrier and an error response, as the outputs would
+not all have been exercised.
 
 ``make xcheck-netlist`` runs the same bench on the flat layout netlist, the
 top's with the bank's, with the kit's cell models and without their timing.
@@ -1036,6 +1045,34 @@ The bank level adds three cases, each covering a row of the design review:
   epoch, and the engine idles for 100 cycles before ``pl_fail`` rises. The
   replay must rebuild them once, which the durable image at the replay's
   acknowledge and an atomic on every word afterwards both check.
+
+Four cases check rules of the interface specification and the register map
+that the runs above left open:
+
+- BIST start against a west request (``bist``). With every epoch durable and
+  ``EPOCH_INTERVAL`` at 65535, a fetch-add on west0 is offered a number of
+  ``clk`` cycles after the CONTROL write that starts the BIST, one more in
+  each try, from offers that reach the engine before the start pulse, whose
+  start is refused, to three tries whose start is taken. In a try whose start
+  is taken the fetch-add must wait for the whole run, and after a power loss
+  before its epoch is durable the durable word must hold it. A request
+  logged while the BIST owns the log macros fails both. The sweep must see
+  at least one refused start and three taken ones.
+- Close period under steady traffic (``epochs``). West0 offers a fetch-add in
+  every cycle over 24 lines that hit, and barriers are acknowledged after 8
+  cycles, at ``EPOCH_INTERVAL`` 100, 250 and 333. Each epoch's boundary is
+  taken from the durable image at its acknowledge, and with an accept in
+  every cycle the spacing of two boundaries is that of their closes. It must
+  equal the interval within one cycle.
+- First access behind another slave (``resets``). A stand-in for another
+  slave holds HREADY high at the first two ``hclk`` edges after ``hresetn``
+  rises, and an ID read or an ``EPOCH_INTERVAL`` write has its address phase
+  at edge 1 or edge 2. The read must return the ID and the write must be
+  carried out.
+- STATUS over a core reset (``resets``). Sixteen pipelined STATUS reads, one
+  in every ``hclk`` cycle, run while ``rst_n`` falls, at five phases against
+  ``hclk``. Every read that shows CORE_IN_RESET must show bits 23 to 0 as
+  zero, and each try must see CORE_IN_RESET at least once.
 
 Two older cases were changed for eight banks. The case of the second spine
 slot into an idle bank sends 14 atomics to each bank four times with no

@@ -10,7 +10,7 @@ module ahb_master (
   output logic [2:0]  ahb_size,
   output logic [31:0] ahb_wdata,
   input  logic [31:0] ahb_rdata,
-  input  logic        ahb_readyout,
+  input  logic        ahb_ready,       // HREADY of the bus
   input  logic        ahb_resp
 );
 
@@ -31,6 +31,13 @@ module ahb_master (
   logic [2:0]  request_size;
   int          request_serial;
   bit          launch_in_reset;   // present the address phase while hresetn is low
+
+  // PIPELINED READS
+  bit          stream_active;
+  int          stream_left;      // address phases still to put on the bus
+  bit          stream_data;      // a data phase of the stream is under way
+  logic [11:0] stream_address;
+  logic [31:0] stream_values[$];
 
   // RESULT FROM THE BUS
   int          done_serial;
@@ -55,6 +62,10 @@ module ahb_master (
     request_size = SIZE_WORD;
     request_serial = 0;
     launch_in_reset = 0;
+    stream_active = 0;
+    stream_left = 0;
+    stream_data = 0;
+    stream_address = '0;
     done_serial = 0;
     result_completed = 0;
     result_okay = 0;
@@ -87,7 +98,34 @@ module ahb_master (
   always @(posedge hclk) begin
     hclk_count <= hclk_count + 1;
     since_reset = hresetn ? since_reset + 1 : 0;
-    if (!hresetn && state != STATE_IDLE && !launch_in_reset) begin
+    if (stream_active) begin
+      // Each address phase overlaps the data phase before it
+      if (ahb_ready) begin
+        bit taken;
+        if (stream_data) begin
+          stream_values.push_back(ahb_rdata);
+          transfers++;
+          if (ahb_resp) begin
+            error_responses++;
+            fail($sformatf("pipelined read of %h got an ERROR response", stream_address));
+          end
+        end
+        taken = ahb_sel && ahb_trans[1];
+        stream_data = taken;
+        if (stream_left > 0) begin
+          ahb_sel <= 1'b1;
+          ahb_addr <= stream_address;
+          ahb_trans <= TRANS_NONSEQ;
+          ahb_write <= 1'b0;
+          ahb_size <= SIZE_WORD;
+          stream_left--;
+        end else begin
+          ahb_sel <= 1'b0;
+          ahb_trans <= TRANS_IDLE;
+          stream_active = taken;
+        end
+      end
+    end else if (!hresetn && state != STATE_IDLE && !launch_in_reset) begin
       ahb_sel <= 1'b0;
       ahb_trans <= TRANS_IDLE;
       ahb_write <= 1'b0;
@@ -111,10 +149,10 @@ module ahb_master (
         end
         STATE_ADDRESS: begin
           waited++;
-          if (!ahb_readyout && !launch_in_reset && since_reset > 4) begin
+          if (!ahb_ready && !launch_in_reset && since_reset > 4) begin
             fail($sformatf("wait state in the address phase to %h", request_address));
           end
-          if (ahb_readyout && !(launch_in_reset && !hresetn)) begin
+          if (ahb_ready && !(launch_in_reset && !hresetn)) begin
             ahb_sel <= 1'b0;
             ahb_trans <= TRANS_IDLE;
             ahb_write <= 1'b0;
@@ -135,13 +173,13 @@ module ahb_master (
         default: begin
           // Only the first cycle of an ERROR response may hold the data phase
           waited++;
-          if (!ahb_readyout && !ahb_resp && !launch_in_reset && since_reset > 4) begin
+          if (!ahb_ready && !ahb_resp && !launch_in_reset && since_reset > 4) begin
             fail($sformatf("wait state in the data phase to %h", request_address));
           end
-          if (ahb_readyout && ahb_resp && waited < 2) begin
+          if (ahb_ready && ahb_resp && waited < 2) begin
             fail($sformatf("ERROR response to %h in one cycle, two expected", request_address));
           end
-          if (ahb_readyout) begin
+          if (ahb_ready) begin
             result_data = ahb_rdata;
             result_okay = !ahb_resp;
             result_completed = 1;
@@ -187,6 +225,25 @@ module ahb_master (
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                           output logic [31:0] read_data, output bit okay, output bit completed);
     transfer_sized(write, address, SIZE_WORD, write_data, read_data, okay, completed);
+  endtask
+
+  // Reads of one address in every hclk cycle, with no idle cycle between
+  // them. A fabric reset must not fall while they run.
+  task automatic read_stream(input logic [11:0] address, input int count, output logic [31:0] values[$]);
+    while (busy) begin
+      @(posedge hclk);
+    end
+    busy = 1;
+    stream_values.delete();
+    stream_address = address;
+    stream_left = count;
+    stream_data = 0;
+    stream_active = 1;
+    while (stream_active) begin
+      @(posedge hclk);
+    end
+    values = stream_values;
+    busy = 0;
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] value);

@@ -154,12 +154,14 @@ module windlass_tb;
     .ahb_size     (ahb_size),
     .ahb_wdata    (ahb_wdata),
     .ahb_rdata    (ahb_rdata),
-    .ahb_readyout (ahb_readyout),
+    .ahb_ready    (ahb_ready),
     .ahb_resp     (ahb_resp)
   );
 
-  // The engine is the only slave on its bus
-  assign ahb_ready = ahb_readyout;
+  // The engine is the only slave on its bus, except where a test sets
+  // ahb_other_ready to stand for another slave that owns the data phase.
+  logic ahb_other_ready;
+  assign ahb_ready = ahb_readyout || ahb_other_ready;
 
   // RUN SETTINGS
   string test;
@@ -211,6 +213,7 @@ module windlass_tb;
   int           register_checks;
   int           idle_cycles_checked;
   int           error_counts_expected[4];   // ECC_ERRORS bytes at the end, -1 where unknown
+  int           boundary_cycles[$];         // accept cycle of each acknowledged epoch's boundary
 
   initial begin
     clk = 1'b0;
@@ -228,6 +231,7 @@ module windlass_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
+    ahb_other_ready = 1'b0;
     traffic_mode = TRAFFIC_OFF;
     traffic_percent = 100;
     add_percent = 40;
@@ -514,10 +518,15 @@ module windlass_tb;
   end
 
   // DURABLE IMAGE AT EVERY ACKNOWLEDGE
+  // The first atomic outside the image marks the epoch's boundary, and its
+  // accept cycle is kept for the close period checks.
   always @(negedge clk) begin
     if (memory.ack_now && memory.ack_check) begin
-      void'(model.check_durable(memory.durable_image,
-                                $sformatf("acknowledge of epoch %0d", memory.mem_durable_epoch)));
+      if (model.check_durable(memory.durable_image,
+                              $sformatf("acknowledge of epoch %0d", memory.mem_durable_epoch)) >= 0
+          && model.prefix < model.history.size()) begin
+        boundary_cycles.push_back(model.history[model.prefix].accept_cycle);
+      end
     end
   end
 
@@ -732,6 +741,34 @@ module windlass_tb;
         @(posedge hclk);
         #(phase);
         hresetn = 1'b1;
+      end
+    join
+    ahb.launch_in_reset = 0;
+  endtask
+
+  // The bus's data phase before the transfer belongs to another slave, whose
+  // HREADY stands high at the first two edges after hresetn rises. The
+  // transfer's address phase is at edge 1 or 2, and from then on HREADY
+  // follows ahb_readyout.
+  task automatic first_access_behind_other_slave(int length, int address_edge, bit write, logic [11:0] address,
+                                                 logic [31:0] write_data, output logic [31:0] read_data,
+                                                 output bit okay, output bit completed);
+    @(posedge hclk);
+    #(0.6);
+    hresetn = 1'b0;
+    fabric_resets++;
+    repeat (length - 1) @(posedge hclk);
+    ahb.launch_in_reset = address_edge == 1;
+    fork
+      ahb.transfer(write, address, write_data, read_data, okay, completed);
+      begin
+        @(posedge hclk);
+        #(0.6);
+        hresetn = 1'b1;
+        ahb_other_ready = 1'b1;
+        repeat (address_edge) @(posedge hclk);
+        #(0.1);
+        ahb_other_ready = 1'b0;
       end
     join
     ahb.launch_in_reset = 0;
@@ -1668,6 +1705,83 @@ module windlass_tb;
     wait_answered(3000);
   endtask
 
+  // CLOSE PERIOD UNDER STEADY TRAFFIC
+  // West0 offers a fetch-add in every cycle over 24 lines that hit, and
+  // barriers are acknowledged after 8 cycles, so each flush is far shorter
+  // than the interval. With an accept in every cycle, the spacing of two
+  // epoch boundaries in accept cycles is the spacing of their closes.
+  localparam int PERIOD_LINES = 24;
+  localparam int PERIOD_INDEX = 60;
+
+  task automatic close_period_under_load();
+    int         intervals[3];
+    line_addr_t lines[PERIOD_LINES];
+    int         barrier_latency;
+
+    intervals = '{100, 250, 333};
+    barrier_latency = memory.barrier_latency;
+    memory.barrier_latency = 8;
+    for (int i = 0; i < PERIOD_LINES; i++) begin
+      lines[i] = make_line(i % NUM_BANKS, PERIOD_INDEX + i / NUM_BANKS, 1);
+      send(i[0], OP_FETCH_ADD, word_of(lines[i], 0), 64'd1, '0);
+    end
+    wait_answered(1000);
+
+    foreach (intervals[n]) begin
+      int    count;
+      int    first;
+      int    first_accept;
+      int    last_accept;
+      int    closes[$];
+      string spacings;
+      bit    off_period;
+
+      set_epoch_interval(intervals[n]);
+      wait_all_durable(3000);
+      wait_cycles(60);
+      boundary_cycles.delete();
+      count = 3 * intervals[n] + 40;
+      first = model.last_index() + 1;
+      for (int k = 0; k < count; k++) begin
+        send(0, OP_FETCH_ADD, word_of(lines[k % PERIOD_LINES], (k / PERIOD_LINES) % 4), 64'(k % 251 + 1), '0);
+      end
+      wait_west_taken(count + 300, $sformatf("steady traffic at interval %0d", intervals[n]));
+      wait_answered(1000);
+      wait_all_durable(3000);
+
+      first_accept = model.history[first].accept_cycle;
+      last_accept = model.history[model.last_index()].accept_cycle;
+      if (last_accept - first_accept != count - 1) begin
+        fail($sformatf("test error: %0d fetch-adds at interval %0d took %0d cycles at west0, so the boundaries do not time the closes",
+                       count, intervals[n], last_accept - first_accept + 1));
+      end
+      foreach (boundary_cycles[i]) begin
+        if (boundary_cycles[i] > first_accept && boundary_cycles[i] <= last_accept) begin
+          closes.push_back(boundary_cycles[i]);
+        end
+      end
+      register_checks++;
+      if (closes.size() < 3) begin
+        fail($sformatf("EPOCH_INTERVAL %0d: %0d closes in %0d cycles of steady traffic, at least 3 expected",
+                       intervals[n], closes.size(), count));
+      end
+      spacings = "";
+      off_period = 0;
+      for (int i = 1; i < closes.size(); i++) begin
+        int spacing;
+        spacing = closes[i] - closes[i - 1];
+        spacings = {spacings, $sformatf(" %0d", spacing)};
+        off_period |= spacing < intervals[n] - 1 || spacing > intervals[n] + 1;
+      end
+      $display("epochs: interval %0d, closes under steady traffic%s cycles apart", intervals[n], spacings);
+      if (off_period) begin
+        fail($sformatf("EPOCH_INTERVAL %0d: epochs closed%s cycles apart under steady traffic, the interval within one cycle expected",
+                       intervals[n], spacings));
+      end
+    end
+    memory.barrier_latency = barrier_latency;
+  endtask
+
   // EPOCHS
   task automatic test_epochs();
     int          fill_latency;
@@ -1759,6 +1873,9 @@ module windlass_tb;
     // EVERY INDEX OF A BANK OVER A CLOSE
     flush_every_index(0);
     flush_every_index(5);
+
+    // CLOSE PERIOD
+    close_period_under_load();
 
     // EPOCH NUMBERS WRAP IN THE TAGS
     read_status(status);
@@ -2071,6 +2188,34 @@ module windlass_tb;
     end
     set_epoch_interval(EPOCH_INTERVAL_RESET);
 
+    // FIRST ACCESS AFTER A FABRIC RESET BEHIND ANOTHER SLAVE
+    // A transfer at the first or second edge after hresetn rises is held
+    // until the port leaves reset, and is then carried out.
+    stop_traffic();
+    wait_answered(2000);
+    for (int k = 0; k < 4; k++) begin
+      int address_edge;
+      address_edge = 1 + k / 2;
+      if (k % 2 == 0) begin
+        first_access_behind_other_slave(FABRIC_RESET_CYCLES + k, address_edge, 0, REG_ID, '0, value, okay, completed);
+        register_checks++;
+        if (!completed || !okay || value != ID_VALUE) begin
+          fail($sformatf("ID read with its address phase at edge %0d after hresetn rises: completed %b okay %b, reads %h, %h expected",
+                         address_edge, completed, okay, value, ID_VALUE));
+        end
+      end else begin
+        first_access_behind_other_slave(FABRIC_RESET_CYCLES + k, address_edge, 1, REG_EPOCH_INTERVAL,
+                                        32'(70 + k), unused, okay, completed);
+        read_register(REG_EPOCH_INTERVAL, value);
+        register_checks++;
+        if (!completed || !okay || value[15:0] != 16'(70 + k)) begin
+          fail($sformatf("EPOCH_INTERVAL write of %0d with its address phase at edge %0d after hresetn rises: completed %b okay %b, reads %0d after it",
+                         70 + k, address_edge, completed, okay, value[15:0]));
+        end
+      end
+    end
+    set_epoch_interval(EPOCH_INTERVAL_RESET);
+
     // CORE RESET IN EACH CYCLE OF A CONFIGURATION CROSSING
     set_working_set(WORKING_SET_FIRST, 16);
     traffic_mode = TRAFFIC_QUARTER;
@@ -2129,6 +2274,36 @@ module windlass_tb;
     wait_accepting(1500);
     wait_cycles(150);
     check_close_rate(300, 4, 20, "interval 45 after a core reset");
+
+    // STATUS READS IN EVERY HCLK CYCLE OVER A CORE RESET
+    // The fall of rst_n moves across the hclk period from try to try, and
+    // every read that shows CORE_IN_RESET must show zero fields.
+    for (int k = 0; k < 5; k++) begin
+      logic [31:0] values[$];
+      int          in_reset;
+      bit          fields_before;
+      fork
+        ahb.read_stream(REG_STATUS, 16, values);
+        begin
+          repeat (3) @(posedge hclk);
+          #(0.15 + 0.45 * k);
+          core_reset(CORE_RESET_CYCLES, 0.05);
+        end
+      join
+      in_reset = 0;
+      fields_before = values[0][23:0] != '0;
+      foreach (values[i]) begin
+        check_status_word(values[i]);
+        in_reset += int'(values[i][STATUS_CORE_IN_RESET]);
+      end
+      register_checks++;
+      if (in_reset == 0 || !fields_before) begin
+        fail($sformatf("test error: try %0d of STATUS reads over a core reset saw CORE_IN_RESET in %0d reads, first read %h",
+                       k, in_reset, values[0]));
+      end
+      wait_accepting(1500);
+      wait_cycles(60);
+    end
 
     // CONTROL PORT ERRORS
     read_register(REG_ID, value);
@@ -2835,6 +3010,93 @@ module windlass_tb;
     finish_run(4000);
   endtask
 
+  // BIST START AGAINST A WEST REQUEST
+  // With every epoch durable and no close due, a fetch-add on west0 is
+  // offered a number of clk cycles after the CONTROL write that starts the
+  // BIST, one more in each try. Early offers reach the engine before the
+  // start pulse, which is then refused, since the fetch-add's epoch stays
+  // open. From the first try whose start is taken the sweep goes on for
+  // RACE_TAKEN tries, which covers the edge that takes the start and the
+  // edges after it. In a try whose start is taken the fetch-add must wait for
+  // the whole run, and the durable image after a power loss must hold it,
+  // which a request logged while the BIST owns the log macros would not.
+  localparam int RACE_OFFSETS = 80;
+  localparam int RACE_TAKEN = 3;
+
+  task automatic bist_start_against_request();
+    word_addr_t  word;
+    logic [31:0] status;
+    int          offer;
+    int          accepted;
+    int          taken;
+    int          refused;
+    int          waited;
+    int          acks;
+    word_t       expected;
+    word_t       durable;
+
+    word = word_of(make_line(2, 200, 3), 1);
+    taken = 0;
+    refused = 0;
+    set_epoch_interval(65535);
+    for (int offset = 0; offset < RACE_OFFSETS && taken < RACE_TAKEN; offset++) begin
+      wait_all_durable(3000);
+      wait_cycles(20);
+
+      write_register(REG_CONTROL, 32'd1 << CONTROL_BIST_START);
+      repeat (offset) @(negedge clk);
+      west0_valid = 1'b1;
+      west0_data = request_word(OP_FETCH_ADD, next_tag0, byte_address(word), 64'(7 + offset), '0);
+      next_tag0 = next_tag0 + 16'd1;
+      offer = cycle;
+      wait_command_delivered();
+      read_status(status);
+      if (status[STATUS_BIST_REFUSED]) begin
+        refused++;
+        wait_answered(1000);
+        continue;
+      end
+
+      taken++;
+      while (status[STATUS_BIST_BUSY]) begin
+        if (cycle - offer > BIST_CYCLES + 1000) begin
+          fail_now("BIST not done within its run after a start against a west request");
+        end
+        read_status(status);
+      end
+      wait_answered(1000);
+      accepted = model.history[model.last_index()].accept_cycle;
+      $display("bist: start taken, west request offered %0d cycles after the start was written and accepted %0d cycles after its offer",
+               offset, accepted - offer);
+      register_checks++;
+      if (accepted - offer < BIST_CYCLES / 2) begin
+        fail($sformatf("BIST start taken with a west request offered %0d cycles after it, and the request was accepted %0d cycles after its offer: no west request may be accepted once the start is taken",
+                       offset, accepted - offer));
+      end
+
+      // POWER LOSS BEFORE THE EPOCH IS DURABLE
+      acks = memory.acks_sent;
+      power_loss(20, 0);
+      wait_open(2000);
+      wait_answered(1000);
+      for (waited = 0; memory.acks_sent == acks && waited < 600; waited++) begin
+        @(posedge clk);
+      end
+      expected = model.head_value(word);
+      durable = memory.durable_image.exists(word) ? memory.durable_image[word] : initial_value(word);
+      register_checks++;
+      if (durable != expected) begin
+        fail($sformatf("BIST start with a west request offered %0d cycles after it: durable word %h is %h after a power loss and replay, %h expected with every accepted atomic applied again",
+                       offset, word, durable, expected));
+      end
+    end
+    if (refused == 0 || taken < RACE_TAKEN) begin
+      fail($sformatf("test error: the sweep of west requests against a BIST start saw %0d refused and %0d taken starts, at least one and %0d expected",
+                     refused, taken, RACE_TAKEN));
+    end
+    set_epoch_interval(EPOCH_INTERVAL_RESET);
+  endtask
+
   // MEMORY BIST
   task automatic test_bist();
     logic [31:0] status;
@@ -2900,6 +3162,10 @@ module windlass_tb;
     end
     write_register(REG_IRQ_STATUS, 32'd1 << IRQ_BIST_DONE);
     write_register(REG_IRQ_ENABLE, 32'd0);
+
+    // START AGAINST A WEST REQUEST
+    cycle_limit += 80000;
+    bist_start_against_request();
 
     // TRAFFIC AFTER THE BIST
     traffic_mode = TRAFFIC_EVERY_CYCLE;

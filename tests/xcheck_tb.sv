@@ -5,7 +5,7 @@ module xcheck_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int SETTLE_EDGES = 3;
-  localparam int RUN_CYCLES = 3000;
+  localparam int RUN_CYCLES = 3600;
   localparam int FILL_LATENCY = 20;
   localparam int BARRIER_LATENCY = 30;
   localparam int ERROR_LIMIT = 10;
@@ -267,6 +267,23 @@ module xcheck_tb;
     send(0, request(2'd3, 16'hbad, 44'h1_0000, 64'h0, 64'h0));
   endtask
 
+  // DIRTY LINES BEFORE THE FIRST CLOSE
+  // Fetch-adds at a third of full rate on both ports over 512 bytes, with
+  // no close due, leave dirty lines in every bank's open map. The first close
+  // of the run then finds them in its closed map.
+  task automatic dirty_lines();
+    fork
+      for (int k = 0; k < 120; k++) begin
+        send(0, request(2'd0, 16'(200 + k), 44'h2_0000 + 44'((k % 16) * 32 + (k / 16 % 4) * 8), 64'(k + 1), 64'h0));
+        @(negedge clk);
+      end
+      for (int k = 0; k < 120; k++) begin
+        send(1, request(2'd0, 16'(400 + k), 44'h2_0000 + 44'(((k + 8) % 16) * 32 + (k / 16 % 4) * 8), 64'(k + 3), 64'h0));
+        @(negedge clk);
+      end
+    join
+  endtask
+
   // CONTROL PORT
   int ahb_transfers = 0;
   int ahb_errors = 0;
@@ -306,6 +323,40 @@ module xcheck_tb;
         fabric_judged = 1;
       end
     join
+
+    // FIRST CLOSE ON DIRTY LINES
+    // A fabric reset brings EPOCH_INTERVAL back to 100, and the open epoch
+    // closes with dirty lines in every bank. The traffic goes on through the
+    // close, so the banks are awake and issue in either clock phase.
+    ahb_transfer(1, 12'h008, 32'hffff);
+    while (west0_ready !== 1'b1 && cycle < 2000) @(posedge clk);
+    if (west0_ready === 1'b1) begin
+      int waited;
+      fork
+        dirty_lines();
+        begin
+          repeat (150) @(posedge clk);
+          if (barriers != 0) begin
+            $error("an epoch closed before the fabric reset, so the first close misses the dirty lines");
+            errors++;
+          end
+          @(posedge hclk);
+          #0.2 hresetn = 1'b0;
+          repeat (20) @(posedge hclk);
+          #0.2 hresetn = 1'b1;
+        end
+      join
+      waited = 0;
+      while (barriers == 0 && waited < 600) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (barriers == 0) begin
+        $error("no epoch closed within %0d cycles of a fabric reset with dirty lines", waited);
+        errors++;
+      end
+      repeat (50) @(posedge clk);
+    end
 
     fork
       begin
