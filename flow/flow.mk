@@ -48,6 +48,7 @@ FLOORPLAN_INPUTS = $(BANK_FILES) $(TOOLS_DIR)pnr_settings.tcl $(addprefix $(FLOW
 PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,test_trees.tcl place_repair.tcl config.mk windlass/config.mk)
 CTS_INPUTS = $(addprefix $(FLOW_DIR)/,clock_taps.tcl port_skew.tcl clock_report.tcl config.mk windlass/pre_cts.tcl windlass/post_cts.tcl windlass/scan_stitch.tcl windlass/clock_levels.tcl windlass/config.mk)
 GRT_INPUTS = $(addprefix $(FLOW_DIR)/,global_route.tcl config.mk windlass/config.mk)
+ROUTE_INPUTS = $(TOOLS_DIR)route_repair_top.tcl
 FLOORPLAN_ARGS = --bank-netlist $(BANK_NETLIST) --bank-lef $(BANK_VIEWS)/bank.lef
 endif
 
@@ -185,7 +186,7 @@ do-grt:
 	$(call picture,$(WINDLASS_BUILD)/grt.def,$(WINDLASS_BUILD)/grt.png,$(WINDLASS_BUILD)/grt_congestion.rpt)
 
 route: grt
-	$(call stage,route,$(WINDLASS_BUILD)/grt.sha256 $(FLOW_DIR)/config.mk $(TOOLS_DIR)tools.mk $(TOOLS_DIR)route_repair.tcl)
+	$(call stage,route,$(WINDLASS_BUILD)/grt.sha256 $(FLOW_DIR)/config.mk $(TOOLS_DIR)tools.mk $(TOOLS_DIR)route_repair.tcl $(ROUTE_INPUTS))
 
 do-route:
 	$(STOCK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

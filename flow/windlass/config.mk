@@ -41,6 +41,11 @@ BANK_GDS ?= $(WINDLASS_ROOT)/build/bank/final.gds
 export ADDITIONAL_GDS += $(BANK_GDS)
 
 # ROUTING
+# The top's repair after detailed routing keeps margins for sign-off's
+# extraction, where the layout tool repairs after routing.
+ifneq ($(POST_DETAIL_ROUTE_TCL),)
+export POST_DETAIL_ROUTE_TCL = $(WINDLASS_ROOT)/tools/route_repair_top.tcl
+endif
 # Where OpenROAD stands in, the global router's overflow at the top fell from
 # 19,232 to 13,696 tracks over rounds 5 to 10 and then by little a round, at
 # three to five minutes each (r35), so it stops after ten and the detailed

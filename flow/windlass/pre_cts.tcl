@@ -116,7 +116,6 @@ proc drive_pairs {pins name} {
 lassign [drive_pairs $bank_gates clock_bank_column] columns column_nets
 lassign [drive_pairs $columns clock_bank_half] halves half_nets
 lassign [drive_pairs $halves clock_bank_root] bank_root root_net
-set_cts_config -skip_nets [concat $column_nets $half_nets $root_net]
 
 # The SRAM gates hang on the bank branch's root, where they are out of the
 # way of the top's tree. Their clock is set after the tree by the clock taps.
@@ -125,6 +124,23 @@ foreach pin $sram_gates {
   $input disconnect
   $input connect [sta::sta_to_db_net [get_nets $root_net]]
 }
+
+# The log's gates lie at the west end, 220 um from the root, which drove
+# their clock pins at 377 ps of slew in r55's sign-off. They get a buffer at
+# their centre, fed by one halfway from the root.
+set sram_nets {}
+set sram_loads $sram_gates
+set sram_at [centre_of $sram_gates]
+set root_at [centre_of $bank_root]
+foreach {name location} [list clock_sram $sram_at clock_sram_feed \
+    [list [expr {([lindex $root_at 0] + [lindex $sram_at 0]) / 2}] [expr {([lindex $root_at 1] + [lindex $sram_at 1]) / 2}]]] {
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $root_net -load_pins $sram_loads -location $location \
+    -buffer_name $name -net_name ${name}_net
+  set net [get_nets -of_objects [lindex $sram_loads 0]]
+  lappend sram_nets [get_full_name $net]
+  set sram_loads [list [get_pins [get_full_name [[get_pins -of_objects $net -filter "direction == output"] instance]]/A]]
+}
+set_cts_config -skip_nets [concat $column_nets $half_nets $root_net $sram_nets]
 
 # CLOCK ROOT OF THE TOP
 # The clock port's net drives only the bank branch and one buffer for every
