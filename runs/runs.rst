@@ -471,6 +471,36 @@ something.
      - 337 after ten rounds
      - not reached
      - 5,718 synthesized
+   * - r54
+     - b463681 (mends of the BIST start, epoch timer, AHB reset release, STATUS and flush search; SRAM input slew limit), both levels with the layout tool again
+     - bank and top to GDS
+     - bank 21,861, top 37,654 synthesized; top 2,281 hold buffers
+     - bank +30.1, top +0.7
+     - 0
+     - bank +10.1, top +11.3
+     - top 426 after ten rounds
+     - bank 0, top 7,801 router markers
+     - not read
+   * - r55
+     - as r54, the top routed with the stock limits
+     - top to GDS
+     - as r54
+     - +0.8 (tree -43.4)
+     - 0
+     - +11.3
+     - 120 after the hundred rounds
+     - 0
+     - not read
+   * - r56
+     - as r55, the log gates buffered from the bank branch's root, margins in the repair after routing
+     - top to GDS (rebuilt identically in the checkout's build folder)
+     - 37,654 synthesized, 1,311 hold buffers
+     - +12.0 (tree -45.9)
+     - 0
+     - +11.0
+     - 133 after the hundred rounds
+     - 0
+     - not read
 
 r01 showed that eight banks are twice the planned size and past what sign-off
 fits on one level, so the bank count went to four (r02). r03 and r04 tried
@@ -566,3 +596,14 @@ clock nets on M4 to M7 in global routing. Its global routing ends at
 of overflow. The worst paths left are skew between the landing registers
 near column 2 and the east strip, the fill wake taken from the memory
 port's input, and hold at -81.7 ps (``runs/r53_top_slew_and_gates.rst``).
+
+From r54 the layout tool lays out both levels again, on the RTL with the
+mends of the BIST start, the epoch close timer, the AHB address phase after
+a reset, STATUS during a core reset and the flush search's group register,
+and with each SRAM input held to the 227 ps of its timing tables. The bank
+reaches GDS in six minutes, and the top in about ten. r54 still had the
+routing limits that OpenROAD had needed and left 7,801 router markers; r55
+routes with the stock limits and no marker. Its sign-off found the log's
+clock gates driven over 220 um from the bank branch's root and three paths
+2.3 ps short, and r56 buffers those gates and keeps margins in the repair
+after routing (``runs/r54_both_levels_layout_tool.rst``).

@@ -1,0 +1,73 @@
+r54 to r56 Both levels with the layout tool again, on the mended RTL
+====================================================================
+
+The layout tool's program is whole again on this machine, so from r54 it
+lays out both levels, and OpenROAD no longer stands in. Both runs start
+from a clean build folder, on the RTL of ``b463681`` (the mends of the BIST
+start, the epoch timer, the AHB address phase after a reset, STATUS in a
+core reset and the flush search's group register) with the slew limits of
+``b54ff89``, with 8 threads (r54) and 10 threads (r55).
+
+What changed
+------------
+
+- SRAM input slew. The kit's SRAM timing views give ``default_max_transition``
+  (227 ps), which the timer applies to output pins only, and characterize
+  input slews up to the same value. The flow now reads copies of the views
+  in which every input pin carries that limit (``flow/sram_views.py``), and
+  the bank's constraints set the kit's 320 ps on every pin, as the top's
+  already did. Synthesis, repair, the views and both levels' sign-off read
+  the copies.
+- Routing limits. Where OpenROAD stood in, the top's global routing stopped
+  after ten rounds with congestion allowed and the detailed router after two
+  iterations (r35). r54 still had those limits and left 7,801 router markers
+  (3,909 on M2, mostly end-of-line keep-out and spacing), at +0.7 ps setup.
+  From r55 they hold only where OpenROAD stands in, so the layout tool runs
+  its hundred global rounds and its own detailed iterations.
+- Log clock gates (r56). r55's sign-off read 377 ps of slew at the clock
+  pins of the four log gates, which hung on the bank branch's root buffer
+  220 um east of them. Before the tree they now get a BUFx12f at their
+  centre, fed by one halfway from the root (``flow/windlass/pre_cts.tcl``).
+- Repair margins (r56). Sign-off's extraction read r55 at -2.3 ps on three
+  paths from bank 0's response valid into ``u_rsp0.out_rsp_q``, and a
+  ``test_mode`` net that a repair buffer drove over 162 um at 363 ps, where
+  the repair after routing had seen both within limits. The top's repair
+  after routing now aims at 10 ps of setup slack and a fifth of slew margin.
+
+Results
+-------
+
+::
+
+                                   bank r54   top r54    top r55    top r56
+  synthesized cells                 21,861     37,654     37,654     37,654
+  placement, slow WNS                  -     -185.1 ps  -185.1 ps  -185.1 ps
+  tree, slow WNS                       -      -43.4 ps   -43.4 ps   -45.9 ps
+  tree, slow TNS                       -     -22,046    -22,046     -5,053
+  global route, slow WNS               -      -37.4 ps   -52.3 ps   -10.0 ps
+  global route overflow (tracks)       -        426        120        133
+  final, slow setup WNS             +30.1 ps   +0.7 ps    +0.8 ps   +12.0 ps
+  final, fast hold WNS              +10.1 ps  +11.3 ps   +11.3 ps   +11.0 ps
+  router markers                       0       7,801         0          0
+  hold buffers                       1,167     2,281      2,281      1,311
+  clk flops, mean insertion (SS)   297.1 ps  388.1 ps   387.1 ps   343.9 ps
+  port registers over 30 ps            0          1          1          2
+  time from a clean folder          5.7 min   14.0 min   10.6 min    8.1 min
+
+r56 was laid out in a folder of its own on the bank of r54, and then again
+by ``make final`` in the checkout's build folder with the same result to the
+tenth of a picosecond, so the top of record is that second build.
+
+The port registers over 30 ps from the mean at r56's top are
+``u_core_reset.held``, the core reset synchronizer's output flop, 36.6 ps
+early at SS, and ``u_memport.wr_out_valid_q``, 30.7 ps early; sign-off
+allows 45 ps. With the layout tool the top's flops sit at 344 ps against
+641 ps on OpenROAD's tree (r53), and the top needs 1,311 hold buffers
+against 5,595.
+
+What was not checked here
+-------------------------
+
+The flow's own reports above come from the layout tool's timer on its
+estimated and extracted parasitics. Sign-off's figures for both levels are
+in the README, from their whole runs on this layout.
