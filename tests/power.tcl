@@ -1,24 +1,20 @@
 # DESIGN
 # The flat final netlist, with the top's parasitics and the block's read once
-# for each copy under its path. The linker needs the cells' LEF views, and
-# not the block's, so that every copy is linked from the block's netlist.
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
+# for each copy under its path. It is linked from the cells' and SRAMs'
+# Liberty views alone, as flat timing is, so that every copy is linked from
+# the block's netlist and keeps its instance path.
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 foreach netlist $::env(POWER_NETLISTS) {
   read_verilog $netlist
 }
-if {[catch {link_design -hier $::env(POWER_TOP)} message]} {
-  puts "ERROR: $::env(POWER_TOP) does not link: $message"
+if {[catch {link_design -no_black_boxes $::env(POWER_TOP)} linked] || !$linked} {
+  puts "ERROR: $::env(POWER_TOP) does not link: $linked"
   exit 1
 }
 
-# The hierarchical link gives every copy but the first a module of its own,
-# named after the block and the copy.
-set copies [get_cells -quiet * -filter "is_hierarchical == 1 && ref_name =~ $::env(POWER_BLOCK)*"]
+set copies [get_cells -quiet * -filter "ref_name == $::env(POWER_BLOCK)"]
 if {[llength $copies] != $::env(POWER_COPIES)} {
   puts "ERROR: [llength $copies] copies of $::env(POWER_BLOCK), not $::env(POWER_COPIES)"
   exit 1
