@@ -71,6 +71,12 @@ foreach cell [get_cells -filter is_clock_gate *] {
   $gate setLocation $x $y
 }
 
+# TEST SIGNAL TREES AGAIN
+# The trees were built after global placement, before the gates above moved,
+# and the leaves of test_mode then reached gates up to 165 um away. Both
+# trees are built again on the gates' new places.
+source $::env(WINDLASS_ROOT)/flow/test_trees.tcl
+
 # ENABLE NETS
 # The enable nets that grew are buffered here, since design rules are not
 # repaired again after the tree.
