@@ -25,10 +25,10 @@ proc split_loads {loads fanout} {
          [split_loads [lrange $sorted $half end] $fanout]
 }
 
-# Leaf buffers drive leaf_fanout nearby loads. Above them the buffers are far
-# apart, so they drive 8 each with a stronger cell: with the leaf settings all
-# the way up, the upper levels reached 428 ps of slew against the kit's 320.
-proc build_tree {port_name {leaf_fanout 16}} {
+# Leaf buffers drive 16 nearby loads. Above them the buffers are far apart, so
+# they drive 8 each with a stronger cell: with the leaf settings all the way
+# up, the upper levels reached 428 ps of slew against the kit's 320.
+proc build_tree {port_name} {
   set block [ord::get_db_block]
   set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
   set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
@@ -90,7 +90,7 @@ proc build_tree {port_name {leaf_fanout 16}} {
     set next {}
     set index 0
     set master [expr {$level == 0 ? $leaf_master : $trunk_master}]
-    set fanout [expr {$level == 0 ? $leaf_fanout : 8}]
+    set fanout [expr {$level == 0 ? 16 : 8}]
     foreach group [split_loads $loads $fanout] {
       set name ${port_name}_tree_${level}_$index
       set net [odb::dbNet_create $block ${name}_y]
@@ -116,12 +116,8 @@ proc build_tree {port_name {leaf_fanout 16}} {
   puts "Tree on $port_name: [expr {[llength $drop] / 2}] buffers removed, [llength $sinks] loads, [llength $inverted_sinks] of them inverted, $buffers buffers in $level levels"
 }
 
-# test_mode's loads are the clock gates and the banks' test pins, scattered
-# over the die, so its leaves take 8. With 16 a leaf spanned 165 um and
-# sign-off read 363 ps at its farthest gate (r56).
-unset_dont_touch [get_cells -quiet {scan_en_tree_* test_mode_tree_*}]
 build_tree scan_en
-build_tree test_mode 8
+build_tree test_mode
 
 # The buffers are created after the grid, and OpenROAD ties no supply pin of
 # a cell that a script creates, nor of one that is untouchable.

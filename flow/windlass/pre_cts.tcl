@@ -75,6 +75,7 @@ foreach cell [get_cells -filter is_clock_gate *] {
 # The trees were built after global placement, before the gates above moved,
 # and the leaves of test_mode then reached gates up to 165 um away. Both
 # trees are built again on the gates' new places.
+unset_dont_touch [get_cells -quiet {scan_en_tree_* test_mode_tree_*}]
 source $::env(WINDLASS_ROOT)/flow/test_trees.tcl
 
 # ENABLE NETS
