@@ -78,6 +78,35 @@ foreach cell [get_cells -filter is_clock_gate *] {
 unset_dont_touch [get_cells -quiet {scan_en_tree_* test_mode_tree_*}]
 source $::env(WINDLASS_ROOT)/flow/test_trees.tcl
 
+# test_mode's loads are the clock gates and the banks' test pins, scattered
+# over the die, and after the tree each bank's leaf also takes the four AND
+# gates of the bank's scan outputs. Its leaves here are BUFx12f with 8 loads,
+# not the shared script's BUFx4f with 16: with those a leaf reached over
+# 100 um (r59), and with BUFx4f and 8 loads a bank's leaf still read 341 ps
+# once the scan output gates were on it (r60).
+proc build_tree {port_name} [string map {{$level == 0 ? 16 : 8} {$level == 0 ? 8 : 8} BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} [info body build_tree]]
+unset_dont_touch [get_cells -quiet test_mode_tree_*]
+build_tree test_mode
+
+# The tree's root lies near the middle of the die and the port on the north
+# edge, and repair left small buffers on that wire, the last at 348 ps of
+# input slew (r61). The port drives a BUFx12f beside it, which drives one
+# halfway to the root.
+set port_box [[[ord::get_db_block] findBTerm test_mode] getBBox]
+set port_at [list [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]] \
+                  [ord::dbu_to_microns [expr {[$port_box yMin] - [ord::microns_to_dbu 3]}]]]
+set root_loads [get_pins -of_objects [get_nets test_mode] -filter "direction == input"]
+set root_box [[[sta::sta_to_db_pin [lindex $root_loads 0]] getInst] getBBox]
+set root_at [list [ord::dbu_to_microns [$root_box xMin]] [ord::dbu_to_microns [$root_box yMin]]]
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net test_mode -load_pins $root_loads \
+  -location [list [expr {([lindex $port_at 0] + [lindex $root_at 0]) / 2}] [expr {([lindex $port_at 1] + [lindex $root_at 1]) / 2}]] \
+  -buffer_name test_mode_feed_1 -net_name test_mode_feed_1_y
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net test_mode \
+  -load_pins [get_pins -of_objects [get_nets test_mode] -filter "direction == input"] -location $port_at \
+  -buffer_name test_mode_feed_0 -net_name test_mode_feed_0_y
+global_connect
+set_dont_touch [get_cells -quiet {test_mode_tree_* test_mode_feed_*}]
+
 # ENABLE NETS
 # The enable nets that grew are buffered here, since design rules are not
 # repaired again after the tree.

@@ -258,7 +258,10 @@ foreach entry $by_column {
   # since the tree was built before these gates
   [$gate findITerm B] connect [[$bank findITerm test_mode] getNet]
   [$gate findITerm Y] connect $gated
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
+  # The port buffer sits at the bank's pin and drives the wire to the north
+  # edge, which no repair sees, since test_mode holds it constant in the
+  # functional constraints: as BUFx2 it reached 333 ps of slew (r60).
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] scan_out_buffer_$chain]
   [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $port_net
   set pin [$bank_out getBBox]
