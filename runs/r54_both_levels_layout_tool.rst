@@ -1,4 +1,4 @@
-r54 to r56 Both levels with the layout tool again, on the mended RTL
+r54 to r62 Both levels with the layout tool again, on the mended RTL
 ====================================================================
 
 The layout tool's program is whole again on this machine, so from r54 it
@@ -56,7 +56,7 @@ Results
 
 r56 was laid out in a folder of its own on the bank of r54, and then again
 by ``make final`` in the checkout's build folder with the same result to the
-tenth of a picosecond, so the top of record is that second build.
+tenth of a picosecond.
 
 The port registers over 30 ps from the mean at r56's top are
 ``u_core_reset.held``, the core reset synchronizer's output flop, 36.6 ps
@@ -65,9 +65,48 @@ allows 45 ps. With the layout tool the top's flops sit at 344 ps against
 641 ps on OpenROAD's tree (r53), and the top needs 1,311 hold buffers
 against 5,595.
 
+Test signal nets (r58 to r62)
+-----------------------------
+
+r56's sign-off failed electrical on 17 pins of ``test_mode`` at up to
+363 ps (limit 320 ps): the clock gates' test enables, the banks' test pins
+and the scan output gates. The constraints hold ``test_mode`` constant in
+both modes, so no repair sizes its nets, and sign-off checks their slew all
+the same. The tree of ``test_mode`` was built after global placement, and
+the clock gates then moved before the clock tree, so one BUFx4f leaf of 16
+loads reached gates 165 um apart. Each run below was judged by OpenSTA's
+slew check on the flow's own parasitics (which read r56's worst pin at
+374 ps where sign-off read 363 ps).
+
+::
+
+  run  change                                              worst slew (ps)
+  r58  leaves of 8 in the shared tree script, both levels   scan_out[24] 319
+  r59  shared script as before, top trees built again       370, repair chain
+       before the tree (16 loads a leaf)                    on test_mode's root
+  r60  top's test_mode leaves of 8                          341, a bank's leaf
+                                                            with its scan gates
+  r61  BUFx12f leaves, BUFx12f scan output port buffers     348, test_mode root
+  r62  root fed by a BUFx12f at the port and one halfway    none over its limit
+
+r58's change reached the bank too, since the bank builds its trees with the
+same script, and ``make final`` on it laid the bank out again: its detailed
+route ended with unrouted nets (1,565 violations). The shared script went
+back as it was, the bank of record stays r54, and the top's own pre-tree
+step (``flow/windlass/pre_cts.tcl``) now builds its trees again. r59 to r62
+were laid out on the bank of r54 (``TOP_ON_BANK_VIEWS=1``) in the checkout's
+build folder.
+
+r62, the top of record, routes with no marker at +10.6 ps setup at SS and
++10.6 ps hold at FF, with 141 tracks of overflow left by global routing,
+1,327 hold buffers and the clk flops at a mean of 347.6 ps at SS. One port
+register, ``u_core_reset.held``, lies 31.7 ps from the mean. It took 7.2
+minutes from the tree to the final views.
+
 What was not checked here
 -------------------------
 
 The flow's own reports above come from the layout tool's timer on its
-estimated and extracted parasitics. Sign-off's figures for both levels are
-in the README, from their whole runs on this layout.
+estimated and extracted parasitics. Sign-off's figures are in the README:
+the bank's whole run on r54, and the top's run on r62 as far as it had
+come when these figures were written.

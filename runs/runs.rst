@@ -501,6 +501,36 @@ something.
      - 133 after the hundred rounds
      - 0
      - not read
+   * - r58
+     - as r56, test trees with leaves of 8 in the shared script
+     - top to GDS in its own folder; in the checkout the bank's route failed
+     - as r56
+     - +11.1
+     - 0
+     - +11.0
+     - not read
+     - 0 (bank: unrouted nets)
+     - not read
+   * - r59 to r61
+     - shared test tree script as before, the top's trees built again before its tree, then its leaves and scan port buffers
+     - top to GDS on the bank of r54
+     - as r56
+     - +10.9, +10.6, +10.1
+     - 0
+     - +10.4, +10.6, +10.6
+     - not read
+     - 0
+     - not read
+   * - r62
+     - as r61, test_mode's root fed from the port
+     - top to GDS on the bank of r54
+     - 37,654 synthesized, 1,327 hold buffers
+     - +10.6 (tree -6.7)
+     - 0
+     - +10.6
+     - 141 after the hundred rounds
+     - 0
+     - not read
 
 r01 showed that eight banks are twice the planned size and past what sign-off
 fits on one level, so the bank count went to four (r02). r03 and r04 tried
@@ -607,3 +637,8 @@ routes with the stock limits and no marker. Its sign-off found the log's
 clock gates driven over 220 um from the bank branch's root and three paths
 2.3 ps short, and r56 buffers those gates and keeps margins in the repair
 after routing (``runs/r54_both_levels_layout_tool.rst``).
+
+r56's sign-off then failed on ``test_mode`` nets, which the constraints hold
+constant and no repair sizes. r58 to r62 rebuilt the top's test trees after
+its clock gates move, with strong leaves and a fed root, and gave the scan
+outputs strong port buffers. r62 is the top of record.
