@@ -301,7 +301,7 @@ def trace_chains(layout, count, bank_segments=None):
                     stops.append(("latch", inst))
                 elif segment and master == BANK:
                     stops.append(("bank", (inst, int(segment.group(1)))))
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", master) and (inst, "Y") in net_of:
+                elif pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", master) and (inst, "Y") in net_of:
                     todo.append(net_of[(inst, "Y")])
                 elif pin == "A" and inst == f"scan_out_gate_{chain}" and (inst, "Y") in net_of:
                     # the gate that holds scan_out low outside test mode
