@@ -1,17 +1,17 @@
 name,figure,value
-bank,bench_atomics_per_kcycle,1995
-bank,cell_area_um2,4586.63
+bank,bench_atomics_per_kcycle,1987
+bank,cell_area_um2,4577.26
 bank,core_area_um2,11244.1
 bank,die_area_um2,11450.8
 bank,excepted_endpoints,0
 bank,exceptions,5
-bank,hold_slack_ns,0.009892
+bank,hold_slack_ns,0.009041
 bank,period_ns,0.909
-bank,power_mw,10.1754
-bank,setup_slack_ns,0.015226
-bank,synth_cells,21883
-bank,timed_endpoints,28521
-bank,wire_length_um,259781
+bank,power_mw,10.0736
+bank,setup_slack_ns,0.034243
+bank,synth_cells,21858
+bank,timed_endpoints,28523
+bank,wire_length_um,260849
 windlass,bench_atomics_per_kcycle,1995
 windlass,cell_area_um2,10499.2
 windlass,core_area_um2,138999
