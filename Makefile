@@ -64,10 +64,9 @@ ci-signoff-bank: sram-views
 
 # The bank is laid out at full size to GDS and its views, and stops on router
 # markers, unrouted nets or slack that signoff/pending does not list
-# (flow/gate.py). The top on the frozen RTL has not routed yet: its global
-# route stops on congestion (run r30, listed in signoff/pending), so CI takes
-# it as far as it has gone, through the clock tree and the scan stitching.
-# make final and make signoff still take it to GDS.
+# (flow/gate.py). CI takes the top through the clock tree and the scan
+# stitching, to keep within its time; make final and make signoff take it to
+# GDS.
 # Where OpenROAD stands in for the place-and-route tool, the bank does not
 # reach a routed layout in CI's time (r31: global routing still removing
 # overflow after 46 minutes), so CI takes it through the clock tree, writes

@@ -4,12 +4,10 @@ Integration notes
 These notes give chip integration what it needs to place and connect
 Windlass-AUE. The block is a hard macro of two levels: the top level
 ``windlass`` holds the log macros, its own logic and eight copies of the
-hardened level ``bank``. Each figure names the run that gave it. The hand-off
-views come from r35, the only routed top on the frozen RTL, laid out by
-OpenROAD standing in for the layout tool on the bank of r17. r35 is not
-clean and not signed off (section What was run), so its views serve
-integration's planning and not tape-out. Figures marked r28 come from the
-last clean top, whose RTL predates the freeze.
+hardened level ``bank``. Each figure names the run that gave it. The
+hand-off views come from the top of r62 on the bank of r54, both laid out
+by the layout tool on the RTL with the mends of commit b463681 (section What
+was run).
 
 Outline and pins
 ----------------
@@ -21,12 +19,12 @@ Outline and pins
    * - Item
      - Value
    * - Die
-     - 449.658 x 316.440 um, 0.1423 mm2 (r30 floorplan, frozen RTL)
+     - 449.442 x 316.440 um, 0.1422 mm2 (r62)
    * - Core
      - 445.338 x 312.120 um, 2.16 um inside the die edge
    * - Bank block
      - 87.264 x 131.220 um, eight copies in two rows of four, the north
-       row mirrored (r17)
+       row mirrored (r54)
    * - Routing layers
      - signals on M2 to M7; M8 and M9 carry only VDD and VSS
    * - Pins
@@ -56,13 +54,12 @@ Clocks
      - Insertion and skew
    * - ``clk``
      - 909 ps
-     - Through both levels at SS a mean of 527 ps (437 to 601 ps), at FF a
-       mean of 291 ps (235 to 332 ps) (``make flat-clocks``, r28). Inside a
-       bank the flops are at a mean of 281.2 ps at SS and 151.7 ps at FF
-       from the bank's clock pin (r17). The bank's port registers lie
-       within 30 ps of the mean arrival (r17). The top's port registers of
-       ``clk`` lie up to 144 ps from it at SS, 816 of 1,632 beyond
-       sign-off's 45 ps (r35, open; r28: within 30 ps).
+     - Through both levels at SS a mean of 463 ps (a spread of 285 ps), at
+       FF a mean of 276 ps (155 ps) (``make flat-clocks``, r62 with r54).
+       Inside a bank the flops are at a mean of 297.1 ps at SS from the
+       bank's clock pin (r54). The port registers of both levels lie within
+       30 ps of their level's mean arrival at SS, but for the top's core
+       reset synchronizer at 31.7 ps (r62).
    * - ``hclk``
      - 2.5 ns
      - Only in the top level, asynchronous to ``clk``.
@@ -145,18 +142,16 @@ Power
   pins are its M8 and M9 mesh. VDD and VSS bumps each lie on a 50 um grid
   over the block, offset by 25 um from each other, and each bump lands on a
   group of three straps of its net on M8 and on M9.
-- Standard-cell power at TT and 25 C on r35 with the bank of r17
-  (``make power``): 100.30 mW at full load, 52.44 mW (52.3%) at quarter load
-  and 11.37 mW (11.3%) idle. The macros add 56.08 mW at full load at their
-  Liberty energy. r35 carries 14,571 hold buffers and a deeper clock tree
-  than r28, which gave 96.69, 47.17 and 6.23 mW.
+- Standard-cell power at TT and 25 C on r62 with the bank of r54
+  (``make power``): 92.66 mW at full load, 43.56 mW (47.0%) at quarter load
+  and 3.63 mW (3.9%) idle. The macros add 58.59 mW at full load at their
+  Liberty energy.
 - Static IR drop at 1.25 times the workload's power, with each bank copy's
-  grid and cells laid into the top's solve (``make ir`` on r28 with its
-  bank): the top's drop along the banks' M5 straps is 5.10% on VDD and 5.60%
-  on VSS, against 1.2%, and the sum for a bank cell up to 6.53% and 7.16%,
-  against 3%. The bank's own drop is 0.18%. The top's M7 straps over each
-  bank cover only its west half (``signoff/pending``, row ``ir``), so the
-  drop at the block's pins is not yet within the budget.
+  grid and cells laid into the top's solve (``make ir`` on r62 with r54):
+  the top's drop along the banks' straps is 2.40% on VDD and 4.63% on
+  VSS, against 1.2%, and the sum for a bank cell up to 3.05% and 5.84%,
+  against 3%. The bank's own drop is 0.26%. The drop at the block's pins is
+  not yet within the budget (``signoff/pending``, row ``ir``).
 
 Scan
 ----
@@ -165,9 +160,8 @@ Scan
 with ``test_mode`` high. ``test_mode`` holds every clock gate open and
 bypasses the reset synchronizers. Chain k passes through a segment of the
 top's flops and then through segment k mod 4 of bank k div 4. On the
-frozen RTL the chains hold 1,876 or 1,877 flops each, 60,044 in all, and
-shift at 100 MHz (``make scan-shift`` on the final netlists of r35 and
-r17). ASAP7's scan flop has only an inverted output, so
+RTL the chains hold 1,876 or 1,877 flops each, 60,045 in all, and shift at
+100 MHz (``make scan-shift`` on the final netlists of r62 and r54). ASAP7's scan flop has only an inverted output, so
 data is inverted at every flop along a chain. Each chain starts and ends on
 ``clk`` flops, and where it passes through ``hclk`` flops it does so once,
 behind a lockup latch at each change of clock.
@@ -175,29 +169,19 @@ behind a lockup latch at each change of clock.
 What was run
 ------------
 
-- The bank level on the frozen RTL went to GDS and its views (r17), and its
-  whole sign-off run gives SIGNOFF PASS (``runs/signoff.csv``).
-- The top on the frozen RTL stopped in global routing with the original
-  layout tool (r30). That tool's program was then lost, and r35 routed the
-  top with OpenROAD: 19,324 tracks of global overflow and 51,777 detailed
-  routing violations remain, and its timing is -896.7 ps at SS in setup and
-  -146.8 ps at FF in hold. Its whole sign-off run after the ECO rerun
-  (commit eb127fc) gives SIGNOFF FAIL, on routing, DRC, LVS shorts, slack,
-  clocks, slew and load, and IR drop, with 22 checks passed.
-- On r35's final netlists with r17's, every testbench run passes (13 runs,
-  the BIST over all 28 macros), no macro is enabled in an idle cycle, and
-  all 32 chains shift. The power figures above are r35's.
-- Flat timing over both levels on r35 with r17 (OpenSTA, commit 05a5d72)
-  misses by -896.7 ps setup at SS and -146.9 ps hold at FF in func mode,
-  and by -43.2 ps hold at FF in shift mode. The clock table still gives
-  r28's flat figures. ``make flat-clocks`` on r35 gives clk a mean of 964 ps
-  at SS (a spread of 523 ps) and 569 ps at FF (356 ps).
-- ``make views`` gathers r35's merged GDS, LEF and Liberty at SS, TT and FF
-  with r17's bank views, each level's netlist and SPEF and the mode
-  constraints into ``build/handoff``. The bank's Liberty views were written
-  again from r17's DEF and extraction with ``test_mode`` free, so that its
-  scan outputs have arcs for the top's shift mode. Unlike the first ones,
-  they have no pulse-width or period limit on ``clk`` and their output
-  delays depend on the load alone. r17's LEF abstract is kept.
-- ``make signoff`` from a clean checkout was not run: with OpenROAD standing
-  in it cannot rebuild the bank of record.
+- The bank (r54) and the top (r62) were laid out by the layout tool with no
+  router marker. The bank's whole sign-off run on r54 gives SIGNOFF PASS (27 checks).
+- The top's whole sign-off run on r62 had passed 12 checks, slack and electrical among them, and none had failed, with routing, DRC, clocks, IR drop, power, equivalence, the RTL comparison, bench, coverage, mutants and gate simulation not finished, when these notes were written. The top is not signed off.
+- On the final netlists of r62 and r54: every testbench run passes (13 runs, the BIST over all 28 macros), no macro is enabled in an idle cycle, no control output is unknown after reset, all 32 chains shift, and each level is proven equal to its RTL (make bench-netlist, idle-enables-netlist, xcheck-netlist, scan-shift, equiv).
+- Flat timing over both levels (``make flat-timing``, r62 with r54) misses
+  at the top's ports: func setup -98.1 ps at SS, from ``mem_fill_data`` and
+  ``mem_fill_valid`` into the memory port's registers, and hold -29.6 ps at
+  SS and -15.2 ps at FF, from its write registers to ``mem_wr_data``. The
+  constraints take each port's budget from the mean arrival of all clock
+  registers, which flat is 463 ps at SS against the top's own 348 ps.
+- ``make views`` gathers the top's merged GDS, LEF and Liberty at SS, TT and
+  FF with the bank's views, each level's netlist and SPEF and the mode
+  constraints into ``build/handoff``.
+- ``make signoff`` from a clean checkout was not run for these figures. In
+  the checkout's build folder the bank was laid out by ``make final`` and
+  the top by ``make final TOP_ON_BANK_VIEWS=1`` on the bank's views.
