@@ -171,7 +171,7 @@ What was run
 
 - The bank (r54) and the top (r62) were laid out by the layout tool with no
   router marker. The bank's whole sign-off run on r54 gives SIGNOFF PASS (27 checks).
-- The top's whole sign-off run on r62 had passed 12 checks, slack and electrical among them, and none had failed, with routing, DRC, clocks, IR drop, power, equivalence, the RTL comparison, bench, coverage, mutants and gate simulation not finished, when these notes were written. The top is not signed off.
+- The top's whole sign-off run on r62 had passed 17 checks, slack, electrical, clocks and equivalence among them, and none had failed, with routing, DRC, IR drop, power, macros, the RTL comparison, bench, coverage, mutants and gate simulation not finished, when these notes were written. The top is not signed off.
 - On the final netlists of r62 and r54: every testbench run passes (13 runs, the BIST over all 28 macros), no macro is enabled in an idle cycle, no control output is unknown after reset, all 32 chains shift, and each level is proven equal to its RTL (make bench-netlist, idle-enables-netlist, xcheck-netlist, scan-shift, equiv).
 - Flat timing over both levels (``make flat-timing``, r62 with r54) misses
   at the top's ports: func setup -98.1 ps at SS, from ``mem_fill_data`` and

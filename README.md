@@ -46,7 +46,7 @@ verdict is the project's sign-off.
   router marker, and the flow's own timing is +30.1 ps setup at SS and
   +10.1 ps hold at FF for the bank and +10.6 ps setup at SS and +10.6 ps hold at FF for the top.
 - Level `bank`: its whole sign-off run on r54 (with `--record`) gives SIGNOFF PASS: 27 checks pass, among them DRC, LVS, routing, slack in both modes at SS, TT and FF, clocks, equivalence, gate simulation, BIST, coverage, mutants, power and IR drop.
-- Level `windlass`: not signed off. The whole sign-off run on r62 had passed 12 checks with none failed when these figures were written, among them slack in both modes at SS, TT and FF (setup +8.6 ps at SS, hold +10.5 ps at FF), electrical, LVS and crossings; routing, DRC, clocks, IR drop, power, equivalence, the RTL comparison, bench, coverage, mutants and gate simulation had not finished. The top's own open items below remain.
+- Level `windlass`: not signed off. The whole sign-off run on r62 had passed 17 checks with none failed when these figures were written, among them slack in both modes at SS, TT and FF (setup +8.6 ps at SS, hold +10.5 ps at FF), electrical, clocks, equivalence, LVS and crossings; routing, DRC, IR drop, power, macros, the RTL comparison, bench, coverage, mutants and gate simulation had not finished. The top's own open items below remain.
 - Open: flat timing over both levels misses at the top's ports, the top's
   supply grid misses the IR-drop limits, quarter-load power is over 40% of
   full load, the starting utilization is under 62%, and most inferred clock
@@ -66,7 +66,7 @@ verdict is the project's sign-off.
 | target | limit | measured | source |
 |---|---|---|---|
 | sign-off verdict, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | whole run with `--record` on r54, started at commit f414269 |
-| sign-off verdict, top | SIGNOFF PASS | no verdict yet: 12 checks passed, none failed, routing, DRC, clocks, IR drop, power, equivalence, the RTL comparison, bench, coverage, mutants and gate simulation not finished | whole run on r62 (flow of commit 632946f), not finished |
+| sign-off verdict, top | SIGNOFF PASS | no verdict yet: 17 checks passed, none failed, routing, DRC, IR drop, power, macros, the RTL comparison, bench, coverage, mutants and gate simulation not finished | whole run on r62 (flow of commit 632946f), not finished |
 | bank timing, SS and FF | no violation | setup +34.2 ps at SS, hold +9.0 ps at FF, both modes | sign-off slack, r54 |
 | top timing (sign-off, top alone) | no violation | setup +8.6 ps at SS, hold +10.5 ps at FF, both modes | sign-off slack, r62 |
 | flat timing over both levels | no negative slack | func setup -98.1 ps at SS (331 endpoints), hold -29.6 ps at SS and -15.2 ps at FF, all at the top's ports, open; shift setup passes | `make flat-timing`, r62 with r54 |
