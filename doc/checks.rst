@@ -1614,3 +1614,70 @@ What these cases do not show
   passes unless a later atomic of that epoch is durable. The new cases lean
   on the host memory model's check of writes after a barrier for that.
 - The new cases were not run on gate netlists.
+
+Survivors of the bank's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank-level mutant check on the frozen RTL left two survivors, 0 and 94.
+
+Mutant 0 inverts bit 42 of the line multiplexer at
+``rtl/bank_miss_buffer.sv:219``. Yosys puts entry 3 at the low end of that
+multiplexer's input, so the bit is bit 6 of the line of miss buffer entry 2.
+Only the copy of the multiplexer that is compared with push buffer entry 0
+carries it, because the compare with entry 1 and the fill request line have
+copies of their own. The fault therefore shows only when entry 2 asks for a
+fill while push buffer entry 0 holds a write of the same line. The write
+stays in the bank only while the memory port's output and skid registers and
+the bank's line landing are full, and the older fill cases never got that
+far, because their write-back waited in the memory port.
+
+The ``hazards`` run now has a case for it, a fill against a write-back held
+in the bank:
+
+- In bank 3, with the write channel stopped, three victim writes fill the
+  memory port's staged writes and the bank's line landing.
+- A miss of tag 2 then pushes the dirty tag 1 of the same index into push
+  buffer entry 0, and an atomic on tag 1 joins behind that miss.
+- Clean misses on other indexes ahead of the pair place the atomic on tag 1
+  in miss buffer entry 0, 1, 2 and 3 in turn. For entry 0 the first of two
+  misses is answered before the atomic arrives.
+- Every other atomic must be answered with the channel stopped, and the one
+  on tag 1 must not be. All of them must then be answered once the channel
+  runs, and the reference model checks the old value on tag 1, which a fill
+  that overtook the write gets wrong.
+
+On the check's own mutated design, built with the check's build command and
+run with its run arguments, ``hazards`` fails with mutant 0. The atomic on
+tag 1 from entry 2 returns the value from before the write (``...b5e7``
+where ``...b60b`` is expected, cycle 7807), the new check finds it answered
+with the write held, and the next acknowledge's durable image matches no
+prefix. With no mutant on, all twelve runs pass on that design. A probe of
+the design's own state, which the bench does not keep, showed the fill
+request held for 124 cycles in each of the four entries, with its line in
+push buffer entry 0.
+
+Mutant 94 changes the hold path of ``flush_reading``. In the mutated design
+the flag loads the unchanged expression in issue cycles (``parity_q`` high)
+and its own inverted output in the other cycles, where the RTL holds it. The
+flag is read only through ``cow``, which is gated by ``p2_valid``, and
+through ``map_set``, which needs ``write_line`` and so ``p2_valid`` as well.
+``p2_valid`` loads ``parity_q && p1_valid`` and is cleared in reset, so it is
+high only in the cycle after an issue cycle. Whenever the flag is read it
+therefore holds the value loaded at the issue edge before, as in the RTL,
+and the inverted value stands only in issue cycles, where nothing reads it.
+The mutant is equivalent from any state after a reset, and no case at the
+ports can show it. The check's bounded proof found no difference in 7
+frames, and its unbounded proof ran out of time. All twelve runs pass with
+it. The change as the mutant list words it, the loaded value inverted, fails
+``quarter`` and ``epochs`` at their first acknowledge when built into a copy
+of the RTL.
+
+The ``hazards`` run now takes 13,057 cycles against 11,035, about 0.06 s
+more with the simulator, and the twelve runs took 18.9 s together. Two
+limits remain.
+
+- The case rests on the memory port staging two writes and one line a bank.
+  With deeper staging the write would leave the bank, the memory port's own
+  hold would cover the fill, and the case would pass without reaching the
+  bank's hold. Nothing at the ports shows which hold acted.
+- The new case was not run on gate netlists.

@@ -1284,6 +1284,83 @@ module windlass_tb;
     wait_answered(1000);
   endtask
 
+  // FILL AGAINST A WRITE-BACK HELD IN THE BANK
+  // With the write channel stopped, three write-backs take the memory port's
+  // output and skid registers and the bank's line landing, so the write-back
+  // of tag 1 at the last index stays in the bank's push buffer. Tag 1 comes
+  // back behind the miss of tag 2 there, and its fill must wait for that
+  // write. Clean misses ahead of the pair place tag 1 in the given miss
+  // buffer entry. For entry 0 the first of two is answered before tag 1
+  // arrives, which frees its entry.
+  localparam int HELD_WRITE_BANK = 3;
+  localparam int HELD_WRITE_INDEX = 160;
+
+  task automatic fill_against_held_write_back(int entry);
+    int         base;
+    int         ahead;
+    int         first;
+    int         last;
+    int         start;
+    word_addr_t word;
+
+    base = HELD_WRITE_INDEX + 8 * entry;
+    ahead = entry == 0 ? 2 : entry - 1;
+    word = word_of(make_line(HELD_WRITE_BANK, base + 3, 1), 0);
+
+    // DIRTY LINES
+    for (int i = 0; i < 4; i++) begin
+      send(0, OP_FETCH_ADD, word_of(make_line(HELD_WRITE_BANK, base + i, 1), 0), 64'(16 * entry + i + 1), '0);
+    end
+    wait_answered(1000);
+
+    // STAGED WRITE-BACKS
+    memory.wr_hold = 1;
+    for (int i = 0; i < 3; i++) begin
+      send(0, OP_FETCH_ADD, word_of(make_line(HELD_WRITE_BANK, base + i, 2), 0), 64'd1, '0);
+    end
+    wait_answered(1000);
+
+    // MISSES AHEAD, THEN TAG 2 AND TAG 1
+    for (int i = 0; i < ahead; i++) begin
+      send(0, OP_FETCH_ADD, word_of(make_line(HELD_WRITE_BANK, base + 4 + i, 1), 0), 64'd1, '0);
+    end
+    send(0, OP_FETCH_ADD, word_of(make_line(HELD_WRITE_BANK, base + 3, 2), 0), 64'd1, '0);
+    wait_west_taken(200, "misses ahead of a held write-back");
+    first = model.last_index() - ahead;
+    if (entry == 0) begin
+      start = cycle;
+      while (!model.history[first].answered) begin
+        if (cycle - start > 500) begin
+          fail_now("first miss ahead of a held write-back not answered within 500 cycles");
+        end
+        @(posedge clk);
+      end
+    end
+    send(0, OP_FETCH_ADD, word, 64'd5, '0);
+    wait_west_taken(200, "atomic behind a held write-back");
+    last = model.last_index();
+
+    // All but the last atomic must be answered with the write channel
+    // stopped, so that the last one asks for its fill from the given entry
+    // while the others hold no fill request.
+    start = cycle;
+    while (model.outstanding() > 1) begin
+      if (cycle - start > 1000) begin
+        model.report_outstanding();
+        fail_now($sformatf("miss buffer entry %0d: the misses ahead of a held write-back not answered within 1000 cycles",
+                           entry));
+      end
+      @(posedge clk);
+    end
+    wait_cycles(2 * memory.fill_latency + 40);
+    if (model.history[last].answered) begin
+      fail($sformatf("bank %0d, miss buffer entry %0d: an atomic on a line whose write-back waits in the bank was answered before the write-back",
+                     HELD_WRITE_BANK, entry));
+    end
+    memory.wr_hold = 0;
+    wait_answered(1000);
+  endtask
+
   task automatic test_hazards();
     line_addr_t a;
     line_addr_t b;
@@ -1401,6 +1478,11 @@ module windlass_tb;
         wait_answered(1000);
         fill_against_write_back(bank);
       end
+    end
+
+    // FILL AGAINST A WRITE-BACK HELD IN THE BANK, FROM EVERY MISS BUFFER ENTRY
+    for (int entry = 0; entry < MISS_SLOTS; entry++) begin
+      fill_against_held_write_back(entry);
     end
     $display("hazards: %0d fills seen shortly after a write of the same line", memory.fills_after_recent_write);
 
