@@ -1254,7 +1254,8 @@ inverted, or only its reader in the map set or in the copy on write), so
 the draw's change is not one of them, and we could not show it.
 Mutant 1 needs a fill request from miss slot 1 for a line whose victim write
 still waits in the bank's push buffer, with the write channel backed up past
-the memory port's staged writes. We have not written that case. The twelve
+the memory port's staged writes. The ``hazards`` run now has that case for
+every miss buffer entry (see the survivors of the bank's draw below). The twelve
 runs took 8.2 s on the RTL (``powerloss`` 55,469 cycles, ``ecc`` 50,340 and
 ``epochs`` 27,384).
 
