@@ -531,6 +531,26 @@ something.
      - 141 after the hundred rounds
      - 0
      - not read
+   * - r63
+     - as r62, two more M8 and M9 straps of each net between the bump groups (8 threads)
+     - top to GDS on the bank of r54, in a folder of its own
+     - 37,654 synthesized
+     - +12.0
+     - 0
+     - +11.1
+     - not read
+     - 0
+     - not read
+   * - r64
+     - as r63, the M6 straps over the banks at 21.5 um
+     - top to GDS on the bank of r54, in a folder of its own
+     - 37,654 synthesized
+     - -27.8
+     - -5,418
+     - +11.2
+     - not read
+     - 0
+     - not read
 
 r01 showed that eight banks are twice the planned size and past what sign-off
 fits on one level, so the bank count went to four (r02). r03 and r04 tried
@@ -642,3 +662,8 @@ r56's sign-off then failed on ``test_mode`` nets, which the constraints hold
 constant and no repair sizes. r58 to r62 rebuilt the top's test trees after
 its clock gates move, with strong leaves and a fed root, and gave the scan
 outputs strong port buffers. r62 is the top of record.
+
+r63 and r64 found the causes of the top's IR drop over the banks: the M7
+spans between M8 feeds, and at each south bank's edge an M6 strap with half
+its vias (``runs/r63_top_grid.rst``). r64 took the VSS drop from 4.63% to
+2.15% and missed setup by 27.8 ps, so neither grid is in the flow yet.
