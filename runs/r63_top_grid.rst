@@ -67,6 +67,13 @@ registers of ``u_intake1``::
   u_rsp1.out_rsp_q[61]$_DFFE_PP_/D (SDFHx1)             0.1 1231.0
   slack (VIOLATED)                                          -27.8
 
+A third trial, r65, kept the pitch of 21.6 um and centred the seven pairs on
+the M5 pins (offset 0.618), so that each end strap overlaps them by 0.23 um.
+It was stopped after its floorplan: the grid tool leaves out the vias of a
+strap that lies partly off a pin, and the northmost VDD strap lost all 16
+while the south banks' southmost VSS strap still had 8. At 21.6 um the pairs
+do not fit over the pins, so the pitch over the banks must be shorter.
+
 What was not done
 -----------------
 
