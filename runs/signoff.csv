@@ -12,17 +12,17 @@ bank,setup_slack_ns,0.034243
 bank,synth_cells,21858
 bank,timed_endpoints,28523
 bank,wire_length_um,260849
-windlass,bench_atomics_per_kcycle,1995
-windlass,cell_area_um2,10499.2
-windlass,core_area_um2,138999
-windlass,die_area_um2,142290
-windlass,excepted_endpoints,393
+windlass,bench_atomics_per_kcycle,1987
+windlass,cell_area_um2,8170.37
+windlass,core_area_um2,138931
+windlass,die_area_um2,142221
+windlass,excepted_endpoints,397
 windlass,exceptions,19
-windlass,hold_slack_ns,-0.149155
+windlass,hold_slack_ns,0.010462
 windlass,max_delays_ns,3.409
 windlass,period_ns,0.909
-windlass,power_mw,123.689
-windlass,setup_slack_ns,-0.896711
-windlass,synth_cells,34191
-windlass,timed_endpoints,57642
-windlass,wire_length_um,1.95374e+06
+windlass,power_mw,108.342
+windlass,setup_slack_ns,0.008577
+windlass,synth_cells,37642
+windlass,timed_endpoints,55086
+windlass,wire_length_um,1.30625e+06
