@@ -150,8 +150,13 @@ Power
   grid and cells laid into the top's solve (``make ir`` on r62 with r54):
   the top's drop along the banks' straps is 2.40% on VDD and 4.63% on
   VSS, against 1.2%, and the sum for a bank cell up to 3.05% and 5.84%,
-  against 3%. The bank's own drop is 0.26%. The drop at the block's pins is
-  not yet within the budget (``signoff/pending``, row ``ir``).
+  against 3%. The bank's own drop is 0.26%. Sign-off, which feeds each rail
+  over its M9 pin shapes, reads 2.93% on VDD and 3.03% on VSS for the top.
+  The drop at the block's pins is not yet within the budget
+  (``signoff/pending``, row ``windlass:ir``). Trial grids (r63, r64) with
+  more M8 and M9 straps and M6 straps over every bank pin took the VSS drop
+  along the banks' straps to 2.15% and the sums under 3%, but are not yet
+  in the flow.
 
 Scan
 ----
@@ -171,7 +176,11 @@ What was run
 
 - The bank (r54) and the top (r62) were laid out by the layout tool with no
   router marker. The bank's whole sign-off run on r54 gives SIGNOFF PASS (27 checks).
-- The top's whole sign-off run on r62 had passed 17 checks, slack, electrical, clocks and equivalence among them, and none had failed, with routing, DRC, IR drop, power, macros, the RTL comparison, bench, coverage, mutants and gate simulation not finished, when these notes were written. The top is not signed off.
+- The top's whole sign-off run on r62 gives SIGNOFF FAIL on IR drop alone:
+  28 checks pass, slack, electrical, clocks, routing, DRC, LVS, equivalence,
+  the RTL comparison, gate simulation, coverage and mutants among them. The
+  top is not signed off. The DRC deck ran on 288 of the die's 1,440 windows,
+  and the RTL comparison rests in part on random cycles (README).
 - On the final netlists of r62 and r54: every testbench run passes (13 runs, the BIST over all 28 macros), no macro is enabled in an idle cycle, no control output is unknown after reset, all 32 chains shift, and each level is proven equal to its RTL (make bench-netlist, idle-enables-netlist, xcheck-netlist, scan-shift, equiv).
 - Flat timing over both levels (``make flat-timing``, r62 with r54) misses
   at the top's ports: func setup -98.1 ps at SS, from ``mem_fill_data`` and

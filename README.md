@@ -46,9 +46,21 @@ verdict is the project's sign-off.
   router marker, and the flow's own timing is +30.1 ps setup at SS and
   +10.1 ps hold at FF for the bank and +10.6 ps setup at SS and +10.6 ps hold at FF for the top.
 - Level `bank`: its whole sign-off run on r54 (with `--record`) gives SIGNOFF PASS: 27 checks pass, among them DRC, LVS, routing, slack in both modes at SS, TT and FF, clocks, equivalence, gate simulation, BIST, coverage, mutants, power and IR drop.
-- Level `windlass`: not signed off. The whole sign-off run on r62 had passed 17 checks with none failed when these figures were written, among them slack in both modes at SS, TT and FF (setup +8.6 ps at SS, hold +10.5 ps at FF), electrical, clocks, equivalence, LVS and crossings; routing, DRC, IR drop, power, macros, the RTL comparison, bench, coverage, mutants and gate simulation had not finished. The top's own open items below remain.
-- Open: flat timing over both levels misses at the top's ports, the top's
-  supply grid misses the IR-drop limits, quarter-load power is over 40% of
+- Level `windlass`: not signed off. Its whole sign-off run on r62 (with
+  `--record`, started at commit 2e16adc) gives SIGNOFF FAIL on IR drop alone: 28 checks
+  pass, among them slack in both modes at SS, TT and FF (setup +8.6 ps at
+  SS, hold +10.5 ps at FF), electrical, clocks, routing, DRC, LVS,
+  equivalence, the RTL comparison, gate simulation, coverage and mutants,
+  and the drop is 2.93% on VDD and 3.03% on VSS against 1.2%. The RTL
+  comparison rests in part on random cycles, for the registers that drive a
+  top-level net directly, which it cannot pair by name (listed as retimed in
+  `signoff/windlass.toml`); `make equiv` proves the final netlist equal to
+  the RTL. The DRC deck ran on 288 of the die's 1,440 windows.
+- Open: the top's supply grid misses the IR-drop limits at sign-off and in
+  `make ir` (trial grids r63 and r64 found the causes and took the VSS drop
+  from 4.63% to 2.15%, but r64 missed setup by 27.8 ps and is not in the
+  flow, `runs/r63_top_grid.rst`), flat timing over both levels misses at the
+  top's ports, quarter-load power is over 40% of
   full load, the starting utilization is under 62%, and most inferred clock
   gates take their enable through more than two gates (`signoff/pending`).
 - Release 1.0 (tag `v1.0`, commit 2d2a90e) was not signed off and is not
@@ -66,7 +78,7 @@ verdict is the project's sign-off.
 | target | limit | measured | source |
 |---|---|---|---|
 | sign-off verdict, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | whole run with `--record` on r54, started at commit f414269 |
-| sign-off verdict, top | SIGNOFF PASS | no verdict yet: 17 checks passed, none failed, routing, DRC, IR drop, power, macros, the RTL comparison, bench, coverage, mutants and gate simulation not finished | whole run on r62 (flow of commit 632946f), not finished |
+| sign-off verdict, top | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, IR drop failed, open | whole run with `--record` on r62 (flow of commit 632946f), started at commit 2e16adc |
 | bank timing, SS and FF | no violation | setup +34.2 ps at SS, hold +9.0 ps at FF, both modes | sign-off slack, r54 |
 | top timing (sign-off, top alone) | no violation | setup +8.6 ps at SS, hold +10.5 ps at FF, both modes | sign-off slack, r62 |
 | flat timing over both levels | no negative slack | func setup -98.1 ps at SS (331 endpoints), hold -29.6 ps at SS and -15.2 ps at FF, all at the top's ports, open; shift setup passes | `make flat-timing`, r62 with r54 |
@@ -82,15 +94,15 @@ verdict is the project's sign-off.
 | port registers from mean clock arrival | within 30 ps in the flow, 45 ps at sign-off | bank all within 30 ps (r54); top 1 of 1,631 over 30 ps, `u_core_reset.held` at 31.7 ps (r62) | flow clock reports; sign-off clocks |
 | 32 balanced scan chains | within one flop | 1,876 to 1,877 flops, 60,045 in all, shift passes | `make scan-shift`, r62 with r54 |
 | no unknown control output after reset | none | none on the RTL and on the flat netlist, with a fabric reset and a first close over dirty lines | `make xcheck`, `make xcheck-netlist`, r62 with r54 |
-| each level equal to its RTL | proof | both proved (top with the banks as boxes) | `make equiv`, r62 and r54; sign-off equiv, bank |
+| each level equal to its RTL | proof | both proved (top with the banks as boxes); sign-off's RTL comparison passes at both levels, at the top with 7,016 of 25,772 points resting on random cycles | `make equiv`, r62 and r54; sign-off equiv and rtl, r54's and r62's runs |
 | macro enables in idle cycles | none | none, 28 macros, on the RTL and on the final netlists (r62 with r54) | `make idle-enables`, `make idle-enables-netlist` |
 | every bench run on the final netlists, BIST on all 28 macros | pass | 13 of 13 runs pass; the BIST flags all 28 macros when each has a stuck bit (r62 with r54) | `make bench-netlist` |
 | full-load standard-cell power | reported, at TT and 25 C | 92.66 mW, and 58.59 mW in the macros | `make power`, r62 with r54 |
 | idle standard-cell power | at most 15% of full load | 3.9% (3.63 of 92.66 mW) | `make power`, r62 with r54 |
 | quarter-load standard-cell power | at most 40% of full load | 47.0% (43.56 mW), open | `make power`, r62 with r54 |
-| static IR drop, each level and sum | 1.2% each level, 3% sum at 1.25 times full load | bank within its limits (sign-off ir); top 2.40% VDD and 4.63% VSS along the banks' straps, sum 3.05% and 5.84%, open | sign-off ir, r54; `make ir`, r62 with r54 |
-| line and branch coverage | at least 90% | passes | sign-off coverage, bank r54's run; CI for the top |
-| mutants caught | 85% of all, 70% of control | bank 29 of 30 and 19 of 20, one equivalent mutant left out of each draw, two survivors open (`rtl/bank_miss_buffer.sv` line 219, `rtl/bank.sv` line 686); top not finished on this RTL | sign-off mutants |
+| static IR drop, each level and sum | 1.2% each level, 3% sum at 1.25 times full load | bank within its limits (sign-off ir); top 2.93% VDD and 3.03% VSS at sign-off, and 2.40% VDD and 4.63% VSS along the banks' straps from the bumps, sum 3.05% and 5.84%, open | sign-off ir, r54 and r62; `make ir`, r62 with r54 |
+| line and branch coverage | at least 90% | top 99.5% of lines and 99.3% of branches; bank passes | sign-off coverage, r62's and r54's runs |
+| mutants caught | 85% of all, 70% of control | top 30 of 30 and 19 of 20, one survivor open (`rtl/control_regs.sv` line 306); bank 30 of 30 and 19 of 20 with the `hazards` case of commit 2a0adb2, whose one survivor (`rtl/bank.sv` line 686) changes only a value that nothing reads (doc/checks.rst) | sign-off mutants, r62's run; the bank's by `--only mutants` at 2a0adb2 (r54's whole run had 29 of 30) |
 
 ## Layout of the repository
 
