@@ -488,6 +488,8 @@ lists its addresses, fields, reset values and commands.
   list, gets the two-cycle ERROR response, and such a write changes nothing.
 - Transfers complete without wait states, except in the reset release
   described in section Resets.
+- ``ahb_rdata`` is zero except in the data phase of a read of the control
+  port, wait states included.
 - Configuration written over AHB reaches the core through a handshake, and
   status is copied back the same way, so a status read shows the core's state
   of a few cycles earlier. Each command is carried out once, and a command

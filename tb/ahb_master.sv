@@ -54,6 +54,11 @@ module ahb_master (
   int hclk_count;
   int since_reset;   // hclk edges since hresetn was last seen low
 
+  // READ DATA MONITOR
+  bit read_phase;        // a read data phase of the slave is open
+  bit reset_ready_low;   // hresetn and ahb_ready low at the edge before
+  bit rdata_armed;
+
   initial begin
     busy = 0;
     request_write = 0;
@@ -78,6 +83,9 @@ module ahb_master (
     errors = 0;
     hclk_count = 0;
     since_reset = 0;
+    read_phase = 0;
+    reset_ready_low = 0;
+    rdata_armed = 0;
     ahb_sel = 1'b0;
     ahb_addr = '0;
     ahb_trans = TRANS_IDLE;
@@ -197,6 +205,25 @@ module ahb_master (
           end
         end
       endcase
+    end
+  end
+
+  // READ DATA MONITOR
+  // The slave's address registers have no reset and are cleared at the second
+  // edge in a row with hresetn and ahb_ready low, so the check starts after
+  // it. A read taken in reset may complete with zero data, which is allowed.
+  always @(posedge hclk) begin
+    if (rdata_armed && ahb_rdata != '0 && !read_phase) begin
+      fail($sformatf("ahb_rdata %h outside a read data phase", ahb_rdata));
+    end
+    if (ahb_ready) begin
+      read_phase = ahb_sel && ahb_trans[1] && !ahb_write;
+    end
+    if (!hresetn && !ahb_ready) begin
+      rdata_armed = rdata_armed || reset_ready_low;
+      reset_ready_low = 1;
+    end else begin
+      reset_ready_low = 0;
     end
   end
 
