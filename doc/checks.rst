@@ -1682,3 +1682,31 @@ limits remain.
   hold would cover the fill, and the case would pass without reaching the
   bank's hold. Nothing at the ports shows which hold acted.
 - The new case was not run on gate netlists.
+
+Survivor of the top's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's mutant check on r62 left survivor 100, the hold of ``access_q``
+through wait states stuck at 1 at ``rtl/control_regs.sv:306``. With it, a
+cycle with ``ahb_ready`` low and the address registers loading (a fabric
+reset, or ``ahb_sel`` high during another slave's wait states) opens a read
+strobe that no transfer asked for, and ``ahb_rdata`` shows a register
+value. The AHB master model now checks at every ``hclk`` edge that
+``ahb_rdata`` is zero unless a read data phase of the control port is open.
+It arms once ``hresetn`` has been low at two edges in a row with
+``ahb_ready`` low, where the port clears its address registers.
+
+On the check's own mutated design, ``resets`` fails with mutant 100
+(``ahb_rdata 00000064 outside a read data phase`` at hclk 461, the
+EPOCH_INTERVAL value during the fabric reset that follows a read of it),
+at two seeds and power-up fills. All twelve runs pass with no mutant, also
+at other seeds and power-up fills for ``resets``, ``idle``, ``random``,
+``bist`` and ``hazards``. Two limits remain.
+
+- Only ``resets`` catches the mutant. The reset at the start of each run
+  does not, because the power-up contents of the address registers then
+  select a register that reads zero.
+- No run drives ``ahb_sel`` high in another slave's wait states, so the
+  leak in that case is checked by the monitor but never exercised.
+
+The top's whole mutant check was not run again with this monitor.
