@@ -35,6 +35,10 @@ verdict is the project's sign-off.
   release, STATUS in the first cycle of a core reset and the flush search's
   group register. Each mend has a testbench case that fails on the RTL
   before it (commit 2df52fb, doc/checks.rst).
+- Testbench: the bank's sign-off run of record predates the `hazards` case
+  of commit 2a0adb2, which the top's run has, and both runs predate the read
+  data monitor of commit 3ad5579 (doc/checks.rst). With both, `tb/run.sh`
+  passes its twelve runs.
 - Constraints: both levels hold every pin to the kit's 320 ps, and every
   SRAM input to the 227 ps of its timing tables through the build's copies
   of the SRAM views (`flow/sram_views.py`).
