@@ -106,7 +106,7 @@ verdict is the project's sign-off.
 | quarter-load standard-cell power | at most 40% of full load | 47.0% (43.56 mW), open | `make power`, r62 with r54 |
 | static IR drop, each level and sum | 1.2% each level, 3% sum at 1.25 times full load | bank within its limits (sign-off ir); top 2.93% VDD and 3.03% VSS at sign-off, and 2.40% VDD and 4.63% VSS along the banks' straps from the bumps, sum 3.05% and 5.84%, open | sign-off ir, r54 and r62; `make ir`, r62 with r54 |
 | line and branch coverage | at least 90% | top 99.5% of lines and 99.3% of branches; bank passes | sign-off coverage, r62's and r54's runs |
-| mutants caught | 85% of all, 70% of control | top 30 of 30 and 19 of 20, whose survivor (`rtl/control_regs.sv` line 306) fails `resets` with the read data monitor of commit 3ad5579 on the check's mutated design (whole mutant check not run again); bank 30 of 30 and 19 of 20 with the `hazards` case of commit 2a0adb2, whose one survivor (`rtl/bank.sv` line 686) changes only a value that nothing reads (doc/checks.rst) | sign-off mutants, r62's run; the bank's by `--only mutants` at 2a0adb2 (r54's whole run had 29 of 30) |
+| mutants caught | 85% of all, 70% of control | top 30 of 30 and 20 of 20 with the read data monitor of commit 3ad5579, which catches r62's run's one survivor (`rtl/control_regs.sv` line 306, 19 of 20 there); bank 30 of 30 and 19 of 20 with the `hazards` case of commit 2a0adb2, whose one survivor (`rtl/bank.sv` line 686) changes only a value that nothing reads (doc/checks.rst) | sign-off mutants by `--only mutants`, the top's at 53d4b56 and the bank's at 2a0adb2 (the whole runs of r62 and r54 had 19 of 20 and 29 of 30) |
 
 ## Layout of the repository
 
