@@ -1709,4 +1709,5 @@ at other seeds and power-up fills for ``resets``, ``idle``, ``random``,
 - No run drives ``ahb_sel`` high in another slave's wait states, so the
   leak in that case is checked by the monitor but never exercised.
 
-Sign-off's mutant check of the top, run alone at commit 53d4b56, then catches 30 of 30 and 20 of 20, mutant 100 in ``resets``.
+Sign-off's mutant check of the top, run alone at commit 53d4b56, then
+catches 30 of 30 and 20 of 20, mutant 100 in ``resets``.
